@@ -333,8 +333,9 @@ core after synthesis. Data flows west to east.
   the hold buffers, and only their mouths carry soft blockages.
 - The history, the coefficient file and the lanes form one fenced region mid-die, west of
   centre, with the lanes on either side of the file. Each lane's read port is built in two
-  levels, 8:1 beside the storage and 4:1 beside the lane, so about 224 nets per lane cross
-  the region instead of 1,792.
+  levels, 8:1 beside the storage and the final select beside the lane. Lane l only reads
+  taps 8l to 8l+7 of the two bands, so the final select is 2:1 and about 112 nets per lane
+  cross the region instead of 1,792.
 - ``u_sets`` stands on the flank of the coefficient file, at its height, with its pins
   toward the file. The AXI slave sits under the north pins.
 - Pins: band and feedback inputs on the west edge, the composite on the east edge, AXI on
