@@ -49,8 +49,6 @@ module libeccio_duc #(
     output logic [7:0]  scan_out
 );
 
-  localparam int ENTRIES = 16 * LANES;
-
   // CLOCKS AND RESETS
   logic axi_clk;
   logic core_rst;
