@@ -130,7 +130,9 @@ code operation refused with SLVERR when
 ==== ========= ===============================================================================
 
 A write to ``COEF_I`` or ``COEF_Q`` while busy is refused with SLVERR. Each refusal of a
-command or a coefficient write adds 1 to ``REFUSED``. An accepted coefficient write gets
+command (codes 0, 5 and 6 included) or of a coefficient write adds 1 to ``REFUSED``. Address,
+strobe and read-only errors are not counted. A command with a bad ``wstrb`` is not carried
+out. A capture command clears ``capture_valid`` when it is accepted. An accepted coefficient write gets
 its response after the value is committed to the coefficient file, so a read that follows
 the response returns it.
 
@@ -166,7 +168,9 @@ Where requests meet
 - Capture writes and correlator reads of the capture macros cannot meet, because a capture
   and an update never run together.
 - A write that the AXI domain has accepted when a core reset starts is completed by the
-  core when its reset ends.
+  core when its reset ends, unless an AXI reset also falls inside the core reset, in which
+  case it is dropped. A command accepted in that cycle is carried out too, so an update
+  then runs on the capture macros' old contents although ``capture_valid`` is 0.
 - An AXI reset during a coefficient write: a write already passed to the coefficient file
   completes, and its response is dropped.
 - Both resets released in the same cycle: the AXI domain still sees two ``axi_clk`` edges in

@@ -189,7 +189,9 @@ module duc_ctrl #(
       captured_band <= 1'b0;
       capture_failed <= 1'b0;
     end else begin
-      if (abort_take && busy && busy_op == OP_CAPTURE) begin
+      if (start_take && cmd_op == OP_CAPTURE) begin
+        capture_valid <= 1'b0;
+      end else if (abort_take && busy && busy_op == OP_CAPTURE) begin
         capture_valid <= 1'b0;
       end else if (running && capture_done) begin
         capture_valid <= 1'b1;
