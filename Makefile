@@ -1,0 +1,70 @@
+DESIGN        := libeccio_duc
+RTL           ?= $(sort $(wildcard rtl/*.sv))
+CELL_MODELS   := $(sort $(wildcard tb/models/*.sv tb/models/*.v))
+FUNC_SDC      := constraints/libeccio_duc_func.sdc
+SHIFT_SDC     := constraints/libeccio_duc_shift.sdc
+COMMON_SDC    := constraints/libeccio_duc_common.tcl
+FLOW_CONFIG   := flow/config.mk
+FLOW_DIR      := build/flow
+FLOW_LOGS     := build/flow/logs
+FLOW_REPORTS  := build/flow/reports
+FLOW_OBJECTS  := build/flow/objects
+SYNTH_NETLIST := build/flow/1_synth.v
+SYNTH_SDC     := build/flow/1_synth.sdc
+SYNTH_STAMP   := build/flow/synth.sha
+DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SIGNOFF_CONFIG := signoff/libeccio_duc.toml
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can extend it.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
+	RESULTS_DIR=$(FLOW_DIR) LOG_DIR=$(FLOW_LOGS) \
+	REPORTS_DIR=$(FLOW_REPORTS) OBJECTS_DIR=$(FLOW_OBJECTS) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: all lint model-test bench synth synth-timing clean-flow FORCE
+
+all: lint synth
+
+# LINT
+lint:
+	verilator --lint-only -Wall --top-module $(DESIGN) $(RTL) $(CELL_MODELS)
+
+# MODEL
+model-test:
+	python3 model/test_model.py
+
+# BENCH
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+
+# SYNTHESIS
+# Stages follow the content of their inputs, not their dates: the stamp changes only when a hash
+# does. The settings given on the command line and the yosys version are hashed with the files.
+$(SYNTH_STAMP): FORCE
+	{ echo 'DONT_USE_CELLS=$(DONT_USE)'; yosys -V; } | \
+	flow/scripts/stamp.sh $@ - $(RTL) $(FUNC_SDC) $(FLOW_CONFIG) flow/synth.tcl
+
+$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(SYNTH_STAMP)
+	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_OBJECTS)
+	rm -f $(FLOW_DIR)/clock_period.txt
+	$(ORFS) VERILOG_FILES='$(RTL)' do-yosys-canonicalize do-yosys
+	cp $(FLOW_DIR)/1_2_yosys.v $(SYNTH_NETLIST)
+	cp $(FUNC_SDC) $(SYNTH_SDC)
+
+synth: $(SYNTH_NETLIST)
+
+synth-timing: $(SYNTH_NETLIST)
+	SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) sta -no_init -exit flow/scripts/synth_timing.tcl 2>&1 | \
+	tee $(FLOW_REPORTS)/synth_timing.txt
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+FORCE:
+
+-include flow/pnr.mk

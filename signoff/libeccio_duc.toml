@@ -1,0 +1,45 @@
+include = "signoff/libeccio_duc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/libeccio_duc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/libeccio_duc_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized by two flops on clk and then used synchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "test_mode holds both resets inactive while the chains shift, and the synchronizer flops are on the chains"
+
+# INSERTED TEST LOGIC
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the clock gates' test enables are added after synthesis, and scan_en is unused in the RTL"
