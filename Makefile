@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(FLOW_REPORTS) OBJECTS_DIR=$(FLOW_OBJECTS) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all lint model-test bench synth synth-timing clean-flow FORCE
+.PHONY: all ci lint model-test bench bench-ci eq-lanes xprop early synth synth-timing clean-flow FORCE
 
 all: lint synth
 
@@ -42,12 +42,28 @@ model-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
 
+# CONTINUOUS INTEGRATION
+# The flow runs through placement, and the early sign-off judges the placed database.
+ci: model-test bench-ci eq-lanes xprop floorplan-check-test place-ci early
+
+bench-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff-ci
+
+eq-lanes:
+	tests/eq_lanes/run.sh
+
+xprop:
+	tests/xprop/run.sh
+
+early: $(FLOW_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb -j 8 --out build/signoff-early
+
 # SYNTHESIS
 # Stages follow the content of their inputs, not their dates: the stamp changes only when a hash
 # does. The settings given on the command line and the yosys version are hashed with the files.
 $(SYNTH_STAMP): FORCE
 	{ echo 'DONT_USE_CELLS=$(DONT_USE)'; yosys -V; } | \
-	flow/scripts/stamp.sh $@ - $(RTL) $(FUNC_SDC) $(FLOW_CONFIG) flow/synth.tcl
+	flow/scripts/stamp.sh $@ - $(RTL) $(FUNC_SDC) $(COMMON_SDC) $(FLOW_CONFIG) flow/synth.tcl
 
 $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(SYNTH_STAMP)
 	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_OBJECTS)

@@ -14,12 +14,14 @@ module libeccio_duc_tb;
   localparam logic [7:0] OP_READ = 8'h11;
   localparam logic [7:0] OP_POLL = 8'h12;
   localparam logic [7:0] OP_WRITE_READ = 8'h13;
+  localparam logic [7:0] OP_SPLIT_WRITE = 8'h14;
   localparam logic [7:0] OP_HANG_WRITE = 8'h15;
   localparam logic [7:0] OP_HANG_READ = 8'h16;
   localparam logic [7:0] OP_HANG_AW = 8'h17;
   localparam logic [7:0] OP_TAKE_READ = 8'h18;
   localparam logic [7:0] OP_WAIT = 8'h20;
   localparam logic [7:0] OP_RESET = 8'h30;
+  localparam logic [7:0] OP_FIRST_CYCLE = 8'h31;
   localparam logic [7:0] OP_FIGURE = 8'h40;
   localparam logic [7:0] OP_END = 8'h7F;
 
@@ -134,6 +136,7 @@ module libeccio_duc_tb;
   int    words_checked = 0;
   int    composite_interval = 0;
   int    mark_edge = -1;
+  logic [255:0] first_record = '0;  // samples for edge -1 of the next core reset
 
   // Set while the slave may legally show a response.
   bit b_allowed = 1'b0;
@@ -543,6 +546,50 @@ module libeccio_duc_tb;
     axi_response(1'b1, 1'b0, handshake, 0, limit, seq, resp, rresp, rdata);
   endtask
 
+  // One channel is taken at edge start and held, the other gap edges later at the handshake.
+  task automatic axi_split_write(input logic [11:0] addr, input logic [31:0] data, input bit data_first,
+                                 input int gap, input int start, input int limit, input int seq,
+                                 output logic [1:0] resp, output int handshake);
+    logic [1:0]  rresp;
+    logic [31:0] rdata;
+
+    if (rel_edge() > start - 2) fail($sformatf("op %0d: late for edge %0d", seq, start));
+    wait_axi_edge(start - 2);
+    if (data_first) begin
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+      if (s_axi_wready !== 1'b1) fail($sformatf("op %0d: wready low before edge %0d", seq, start));
+    end else begin
+      s_axi_awaddr = addr;
+      s_axi_awvalid = 1'b1;
+      if (s_axi_awready !== 1'b1) fail($sformatf("op %0d: awready low before edge %0d", seq, start));
+    end
+    axi_tick();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+
+    wait_axi_edge(start + gap - 2);
+    if (data_first) begin
+      if (s_axi_wready !== 1'b0) fail($sformatf("op %0d: wready high while the data is held", seq));
+      s_axi_awaddr = addr;
+      s_axi_awvalid = 1'b1;
+      if (s_axi_awready !== 1'b1) fail($sformatf("op %0d: awready low before edge %0d", seq, start + gap));
+    end else begin
+      if (s_axi_awready !== 1'b0) fail($sformatf("op %0d: awready high while the address is held", seq));
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+      if (s_axi_wready !== 1'b1) fail($sformatf("op %0d: wready low before edge %0d", seq, start + gap));
+    end
+    axi_tick();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    handshake = rel_edge();
+    b_allowed = 1'b1;
+    axi_response(1'b1, 1'b0, handshake, 0, limit, seq, resp, rresp, rdata);
+  endtask
+
   task automatic axi_read(input logic [11:0] addr, input int start, input bit exact, input int limit,
                           input int seq, output logic [1:0] resp, output logic [31:0] data,
                           output int handshake);
@@ -615,7 +662,12 @@ module libeccio_duc_tb;
     bit  core_done = 1'b0;
     int  pins_end;
     logic [31:0] lfsr = 32'h1234_5678;
+    logic [255:0] first = first_record;
+    bit  first_used = (first_record[255:248] == OP_FIRST_CYCLE);
+    int  first_tick = core_offset + core_length + 2;
 
+    first_record = '0;
+    if (first_used && !core_used) fail($sformatf("op %0d: first-cycle samples without a core reset", seq));
     pins_end = core_used ? core_offset + core_length : 0;
     if (axi_used && axi_offset + axi_length > pins_end) pins_end = axi_offset + axi_length;
 
@@ -670,12 +722,29 @@ module libeccio_duc_tb;
         clear_inputs();
       end
 
+      // The pins rise half a cycle after tick core_offset + core_length, and the two synchronizer
+      // flops end the core reset two edges later, so samples driven at first_tick enter at edge -1.
+      if (first_used && ticks == first_tick) begin
+        band0_iq = first[175:144];
+        band0_valid = first[240];
+        band1_iq = first[143:112];
+        band1_valid = first[241];
+        fb_iq = first[95:64];
+        fb_band = first[243];
+        fb_valid = first[242];
+      end else if (first_used && ticks == first_tick + 1) begin
+        clear_inputs();
+      end
+
       // first output edge after the core reset
       if (core_used && ticks > core_offset + core_length && edge0_tick < 0) begin
         if (release_tick < 0) release_tick = ticks;
         if (out_valid === 1'b1) begin
           edge0_tick = ticks;
           if (s_axi_aclk !== 1'b1) fail("first output edge is not an s_axi_aclk edge");
+          if (first_used && ticks != first_tick + 2)
+            fail($sformatf("first output edge %0d cycles after the release, so the first-cycle samples missed edge -1",
+                           ticks - core_offset - core_length));
           seg_base = edge_count;
           segment++;
           core_reset_window = 1'b0;
@@ -770,6 +839,11 @@ module libeccio_duc_tb;
     bit           polling;
 
     record = ctrl_mem[index];
+    if (record[255:248] == OP_FIRST_CYCLE) begin
+      first_record = record;
+      index++;
+      record = ctrl_mem[index];
+    end
     if (record[255:248] != OP_POWERUP) begin
       fail("control script does not start with power-up");
       finish_run();
@@ -824,6 +898,11 @@ module libeccio_duc_tb;
           end
         end
 
+        OP_SPLIT_WRITE: begin
+          axi_split_write(addr, value, record[64], int'(mask), at, limit, seq, bresp, write_edge);
+          check_write(seq, addr, bresp, flags[5:4]);
+        end
+
         OP_WRITE_READ: begin
           axi_request(1'b1, addr, value, 4'hF, 1'b1, addr, at, 1'b1, seq, write_edge, read_edge);
           axi_response(1'b1, 1'b1, write_edge, read_edge, limit, seq, bresp, rresp, rdata);
@@ -852,6 +931,7 @@ module libeccio_duc_tb;
 
         OP_TAKE_READ: begin
           if (!r_hanging) fail($sformatf("op %0d: no read left hanging", seq));
+          for (int cycle = 0; cycle < limit && s_axi_rvalid !== 1'b1; cycle += 2) axi_tick();
           if (s_axi_rvalid !== 1'b1) begin
             fail($sformatf("op %0d: hanging read response lost", seq));
           end else begin
@@ -870,6 +950,8 @@ module libeccio_duc_tb;
           run_reset(record, 1'b0);
           first_access(record);
         end
+
+        OP_FIRST_CYCLE: first_record = record;
 
         OP_FIGURE: $display("FIGURE composite_interval_cycles %0d", composite_interval);
 

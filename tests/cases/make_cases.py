@@ -17,6 +17,7 @@ TAPS = 8 * LANES
 CENTRE = 4 * LANES
 ENTRIES = 16 * LANES
 MAGIC = 0x4C445543
+MASK32 = 0xFFFFFFFF
 ID_VALUE = 0x4C440001 + (LANES << 8)
 UNIT_TAP = 0x40000
 
@@ -50,12 +51,14 @@ OP_WRITE = 0x10
 OP_READ = 0x11
 OP_POLL = 0x12
 OP_WRITE_READ = 0x13
+OP_SPLIT_WRITE = 0x14
 OP_HANG_WRITE = 0x15
 OP_HANG_READ = 0x16
 OP_HANG_AW = 0x17
 OP_TAKE_READ = 0x18
 OP_WAIT = 0x20
 OP_RESET = 0x30
+OP_FIRST_CYCLE = 0x31
 OP_FIGURE = 0x40
 OP_END = 0x7F
 
@@ -66,6 +69,12 @@ FIRST_READ = 0x01
 FIRST_WRITE = 0x02
 GARBAGE = 0x04
 
+# samples of the first cycle after a core reset
+FIRST_BAND0 = 0x01
+FIRST_BAND1 = 0x02
+FIRST_FB = 0x04
+FIRST_FB_BAND1 = 0x08
+
 # STIMULUS AND OUTPUT RECORDS
 STIM_END, STIM_BAND0, STIM_BAND1, STIM_FB0, STIM_FB1, STIM_WAIT, STIM_SEGMENT = 0, 1, 2, 3, 4, 5, 6
 STIM_IDLE0, STIM_IDLE1, STIM_IDLE_FB, STIM_HEADER = 7, 8, 9, 15
@@ -74,6 +83,12 @@ OUT_END, OUT_WORD, OUT_SKIP, OUT_ZEROS, OUT_SEGMENT, OUT_HEADER = 0, 1, 2, 3, 4,
 # Event order within one edge. The model restarts from edge 0 when it is given an event at an edge it
 # has already run, so requests that it answers at once come after the samples of their edge.
 PRIORITY_SETTING, PRIORITY_SAMPLE, PRIORITY_REQUEST, PRIORITY_PROBE = range(4)
+
+# The model counts edges from 0 and the bench from the first output edge, where a sample can already
+# have entered at edge -1. Model edge 0 is therefore placed two edges before bench edge 0, which keeps
+# the output edges even in both.
+MODEL_OFFSET = 2
+TIMED_EVENTS = ("band_sample", "feedback_sample", "command", "clear_status", "coef_write")
 
 
 def pack(i, q):
@@ -150,16 +165,23 @@ class Segment:
     def evaluate(self):
         model = DucModel(lanes=LANES)
         for edge, priority, _, name, args, sink in sorted(self.events, key=lambda e: e[:3]):
+            edge += MODEL_OFFSET
             if name == "probe":
                 self.probes[args[0]] = model.run(edge)
                 continue
-            if priority == PRIORITY_SETTING and edge > 0:
+            if priority == PRIORITY_SETTING:
                 # A setting applies from the edge after the last one the model has run.
                 model.run(edge - 1)
+            if name in TIMED_EVENTS:
+                args = (args[0] + MODEL_OFFSET,) + tuple(args[1:])
             answer = getattr(model, name)(*args)
             if sink is not None:
                 sink(answer)
-        self.result = model.run(self.end + 2)
+        self.result = model.run(self.end + 2 + MODEL_OFFSET)
+
+    def outputs(self):
+        """Composite words by bench edge."""
+        return {edge - MODEL_OFFSET: word for edge, word in self.result.outputs}
 
 
 class Case:
@@ -171,6 +193,7 @@ class Case:
         self.figure = False
         self.checks = []
         self.quiet = []
+        self.captures = []
         self.reset_seen = False
 
     @property
@@ -246,6 +269,28 @@ class Case:
                 limit=LIMIT_REG, value=value, mask=0xFFFFFFFF, value2=old)
         return edge
 
+    def split_write(self, addr, value, data_first, gap, edge=None):
+        """A write whose first channel is taken at edge and the other gap edges later, at the handshake."""
+        edge = self.slot(edge)
+        handshake = edge + gap
+        limit = LIMIT_COEF if addr >= REG_COEF[0] else LIMIT_REG
+        self.free = handshake + limit + 8
+        first = "data" if data_first else "address"
+        self.op(OP_SPLIT_WRITE, f"write {addr:03x} {value:08x}, {first} first at {edge}, handshake at {handshake}",
+                flags=EXACT | 0xF, edge=edge, addr=addr, limit=limit, value=value, mask=gap, value2=int(data_first))
+        if addr in REG_NCO_FREQ:
+            band = REG_NCO_FREQ.index(addr)
+            self.quiet.append((self.seg, "frequency", band, handshake, 0))
+            self.seg.add(handshake, PRIORITY_SETTING, "set_freq", (band, value))
+        elif addr >= REG_COEF[0]:
+            half, entry = divmod((addr - REG_COEF[0]) // 4, 0x80)
+            self.quiet.append((self.seg, "coefficient", entry // TAPS, handshake, 0))
+            self.seg.add(handshake + 2, PRIORITY_REQUEST, "coef_write", (handshake + 2, entry, half, value & 0xFFFFF),
+                         self.answer_check(handshake, f"coefficient write {entry}", OKAY))
+        else:
+            raise ValueError(f"{self.name}: no split write of {addr:03x}")
+        return handshake
+
     def hang_aw(self, addr, edge=None):
         edge = self.slot(edge)
         self.free = edge + 4
@@ -266,9 +311,19 @@ class Case:
                 addr=addr)
         return edge
 
-    def take_read(self, addr, expected):
-        self.free += 4
-        self.op(OP_TAKE_READ, f"take the waiting read of {addr:03x}", addr=addr, value=expected, mask=0xFFFFFFFF)
+    def hang_coef_read(self, entry, half, edge=None):
+        """A coefficient read that a core reset starting at the next edge catches inside the core."""
+        addr = REG_COEF[half] + 4 * entry
+        edge = self.slot(edge)
+        self.free = edge + 1
+        self.op(OP_HANG_READ, f"read {addr:03x} at {edge}, caught by the core reset", flags=EXACT, edge=edge,
+                addr=addr)
+        return edge
+
+    def take_read(self, addr, expected, limit=0):
+        self.free += 4 + limit
+        self.op(OP_TAKE_READ, f"take the waiting read of {addr:03x}", addr=addr, limit=limit, value=expected,
+                mask=0xFFFFFFFF)
 
     # SETTINGS AND COMMANDS
     def set_freq(self, band, word, edge=None):
@@ -296,6 +351,10 @@ class Case:
                      self.answer_check(edge, name, resp))
         if code == UPDATE and resp == OKAY:
             self.quiet.append((self.seg, "update", band, edge, taps))
+        if code == CAPTURE and resp == OKAY:
+            key = ("capture", len(self.ops))
+            self.probe(key, edge + 2)
+            self.captures.append((self.seg, key, edge))
         return edge
 
     def coef_write(self, entry, half, value, edge=None, resp=OKAY, strb=0xF):
@@ -387,19 +446,56 @@ class Case:
         self.seg.stimulus(edge, STIM_IDLE0 + which, iq)
 
     # RESETS
-    def power_up(self, length=10):
+    def power_up(self, length=10, first=None):
+        self.first_cycle(first)
         self.op(OP_POWERUP, "power-up, both resets released together, then ID in the first cycle",
                 flags=FIRST_READ, addr=REG_ID, limit=LIMIT_REG, value=ID_VALUE, mask=0xFFFFFFFF,
                 core_length=length, axi_length=length)
+        self.first_samples(first)
         self.free = 40
 
-    def reset(self, edge, core=None, axi=None, read=None, write=None, garbage=True, note=""):
+    def first_cycle(self, first):
+        """Record of the samples that enter at edge -1, the first edge after the core reset ends.
+
+        first holds band0 and band1 words and a feedback pair (band, word), each optional.
+        """
+        if not first:
+            return
+        flags = 0
+        words = [0, 0, 0]
+        for key, flag, position in (("band0", FIRST_BAND0, 0), ("band1", FIRST_BAND1, 1)):
+            if key in first:
+                flags |= flag
+                words[position] = first[key]
+        if "feedback" in first:
+            band, words[2] = first["feedback"]
+            flags |= FIRST_FB | (FIRST_FB_BAND1 if band else 0)
+        self.op(OP_FIRST_CYCLE, f"samples at edge -1: {sorted(first)}", flags=flags, value=words[0] & MASK32,
+                mask=words[1] & MASK32, value2=words[2] & MASK32)
+
+    def first_samples(self, first):
+        """The first-cycle samples, each band followed by enough samples to bring it through the
+        centre tap to the outputs."""
+        for band, key in enumerate(("band0", "band1")):
+            if first and key in first:
+                self.band_stream(band, -1, [first[key]] + first[f"{key}_after"])
+        if first and "feedback" in first:
+            self.feedback(-1, *first["feedback"])
+
+    def drain(self):
+        """Wait until the samples of the segment are through and no setting can meet their mixing."""
+        last = max((stim[0] for stim in self.seg.stim), default=0)
+        self.wait(max(self.free, last + 100))
+
+    def reset(self, edge, core=None, axi=None, read=None, write=None, garbage=True, first=None, note=""):
         """core and axi are (offset, length) in clk cycles from half a cycle after edge."""
         flags = 0
         fields = dict(edge=edge, limit=LIMIT_REG)
         if read is not None:
             flags |= FIRST_READ
             fields.update(addr=read[0], value=read[1], mask=read[2] if len(read) > 2 else 0xFFFFFFFF)
+            if read[0] >= REG_COEF[0]:
+                fields.update(limit=LIMIT_COEF)
         if write is not None:
             flags |= FIRST_WRITE
             fields.update(addr2=write[0], value2=write[1])
@@ -411,11 +507,15 @@ class Case:
             fields.update(axi_offset=axi[0], axi_length=axi[1])
         if edge < self.free:
             raise ValueError(f"{self.name}: reset at {edge} while the slave is busy until {self.free}")
+        if first and core is None:
+            raise ValueError(f"{self.name}: first-cycle samples need a core reset")
         self.reset_seen = True
+        self.first_cycle(first)
         self.op(OP_RESET, f"reset at {edge}: core {core} axi {axi} {note}".strip(), flags=flags, **fields)
         if core is not None:
             self.seg.end = edge - 4
             self.segments.append(Segment())
+            self.first_samples(first)
             self.free = 40
         else:
             self.free = edge + axi[0] + axi[1] + 60
@@ -454,6 +554,11 @@ class Case:
                 clash = [s for s in starts if edge - 80 <= s <= edge + 40]
             if clash:
                 raise ValueError(f"{self.name}: {what} write at {edge} meets band {band} windows at {clash[:3]}")
+
+        # An accepted capture command clears capture_valid, whatever the last capture left.
+        for segment, key, edge in self.captures:
+            if segment.probes[key].status["capture_valid"]:
+                raise RuntimeError(f"{self.name}: capture_valid still set after the capture command at {edge}")
 
         # The expected STATUS and REFUSED values come from the specification and must agree with the model.
         for segment, key, addr, expected, mask, edge in self.checks:
@@ -498,6 +603,8 @@ class Case:
                 lines.append(f"{STIM_SEGMENT << 44:012x}")
             last = 0
             for edge, _, kind, data in sorted(segment.stim):
+                if edge == -1:
+                    continue
                 delta = edge - last
                 if delta < 0 or (edge < 1):
                     raise ValueError(f"{self.name}: stimulus at edge {edge}")
@@ -514,7 +621,7 @@ class Case:
         for number, segment in enumerate(self.segments):
             if number > 0:
                 lines.append(f"{OUT_SEGMENT << 32:09x}")
-            words = dict(segment.result.outputs)
+            words = segment.outputs()
             runs = []
             for edge in range(0, segment.end + 1, 2):
                 masked = any(start <= edge < end for start, end in segment.masks)
@@ -566,6 +673,17 @@ def capture_feedback(case, band, values, starts, latency, first, last):
     """Feedback of band samples first..last (indices into values) entering latency edges after them."""
     for m in range(first, last + 1):
         case.feedback(starts[m] + latency, band, values[m])
+
+
+def first_cycle(rng, bands=(0, 1), feedback=0):
+    """Words for the first cycle after a core reset, on the given bands and one feedback band."""
+    first = {}
+    for band in bands:
+        first[f"band{band}"] = pack(*rng.integers(-24000, 24000, 2))
+        first[f"band{band}_after"] = baseband(rng, CENTRE + 1, rms=0.2)
+    if feedback is not None:
+        first["feedback"] = (feedback, pack(*rng.integers(-24000, 24000, 2)))
+    return first
 
 
 # RUN: WORKLOAD
@@ -626,15 +744,20 @@ def make_workload():
 # RUN: RESETS RELEASED TOGETHER
 def make_resets_together():
     case = Case("resets_together")
-    case.power_up()
+    first_rng = np.random.default_rng(12)
+
+    # Band 0 has no first-cycle sample here, because NCO_FREQ0 is written while it would be mixed.
+    case.power_up(first=first_cycle(first_rng, bands=(1,), feedback=1))
     case.set_freq(0, 0x12345678)
     case.command(UPDATE, resp=SLVERR)
     case.read(REG_REFUSED, 1)
+    case.drain()
 
     # A write address left without its data must not survive the reset.
     edge = case.hang_aw(REG_NCO_FREQ[1])
     case.reset(edge + 20, core=(0, 12), axi=(0, 12), read=(REG_ID, ID_VALUE),
-               write=(REG_CAPTURE_OFFSET, 0x155), note="asserted and released together")
+               write=(REG_CAPTURE_OFFSET, 0x155), first=first_cycle(first_rng),
+               note="asserted and released together")
     case.seg.add(4, PRIORITY_SETTING, "set_offset", (0x155,))
     case.read(REG_NCO_FREQ[1], 0, note="no stale address")
     case.read(REG_CAPTURE_OFFSET, 0x155)
@@ -643,20 +766,24 @@ def make_resets_together():
     case.read(REG_STATUS, 0)
 
     # Responses left pending must be dropped.
+    case.drain()
     case.command(UPDATE, resp=SLVERR)
     case.read(REG_REFUSED, 1)
     case.hang_write(REG_NCO_FREQ[0], 0xCAFEF00D)
     edge = case.hang_read(REG_ID)
     case.reset(edge + 24, core=(8, 12), axi=(0, 20), read=(REG_REFUSED, 0),
-               write=(REG_NCO_FREQ[1], 0x600D), note="AXI first, released together")
+               write=(REG_NCO_FREQ[1], 0x600D), first=first_cycle(first_rng, feedback=1),
+               note="AXI first, released together")
     case.seg.add(4, PRIORITY_SETTING, "set_freq", (1, 0x600D))
     case.read(REG_NCO_FREQ[0], 0)
     case.read(REG_NCO_FREQ[1], 0x600D)
+    case.drain()
 
     case.command(UPDATE, resp=SLVERR)
     edge = case.read(REG_REFUSED, 1)["edge"]
     case.reset(edge + 40, core=(0, 20), axi=(10, 10), read=(REG_REFUSED, 0),
-               write=(REG_STEP, 0x21), note="core first, released together")
+               write=(REG_STEP, 0x21), first=first_cycle(first_rng, bands=(1,)),
+               note="core first, released together")
     case.seg.add(4, PRIORITY_SETTING, "set_step", (0, 1))
     case.seg.add(4, PRIORITY_SETTING, "set_step", (1, 2))
     case.read(REG_STEP, 0x21)
@@ -673,21 +800,31 @@ def make_resets_together():
 # RUN: AXI RESET INSIDE A CORE RESET
 def make_axi_reset_in_core_reset():
     case = Case("axi_reset_in_core_reset")
-    case.power_up()
+    first_rng = np.random.default_rng(13)
+    case.power_up(first=first_cycle(first_rng, bands=(1,)))
     case.set_freq(0, 0x0F1E2D3C)
+    case.drain()
     case.command(UPDATE, resp=SLVERR)
     edge = case.read(REG_REFUSED, 1)["edge"]
     case.reset(edge + 40, core=(0, 20), axi=(6, 4), read=(REG_REFUSED, 0),
-               write=(REG_NCO_FREQ[1], 0x11), note="shortest AXI pulse inside")
+               write=(REG_NCO_FREQ[1], 0x11), first=first_cycle(first_rng), note="shortest AXI pulse inside")
     case.seg.add(4, PRIORITY_SETTING, "set_freq", (1, 0x11))
     case.read(REG_NCO_FREQ[0], 0)
     case.read(REG_NCO_FREQ[1], 0x11)
 
-    for axi, note in (((0, 4), "AXI pulse at the start"), ((11, 4), "AXI pulse ending a cycle before the core")):
+    # The first access after the first of these resets is a coefficient read.
+    for axi, read, feedback, note in (
+            ((0, 4), (REG_COEF[0] + 4 * CENTRE, UNIT_TAP), 0, "AXI pulse at the start"),
+            ((11, 4), (REG_REFUSED, 0), 1, "AXI pulse ending a cycle before the core")):
+        case.drain()
         case.command(UPDATE, resp=SLVERR)
         edge = case.read(REG_REFUSED, 1)["edge"]
-        case.reset(edge + 40, core=(0, 16), axi=axi, read=(REG_REFUSED, 0), note=note)
+        case.reset(edge + 40, core=(0, 16), axi=axi, read=read, first=first_cycle(first_rng, feedback=feedback),
+                   note=note)
+        case.read(REG_REFUSED, 0)
         case.read(REG_STATUS, 0)
+
+    case.drain()
 
     # The shortest pulse alone, at both phases of axi_clk, while the bands run.
     rng = np.random.default_rng(3)
@@ -764,8 +901,10 @@ def make_reset_alone():
             case.coef_read(TAPS + tap, half, probe="abort")
 
     # Core reset with a read response left waiting on the frozen slave.
+    first_rng = np.random.default_rng(14)
     edge = case.hang_read(REG_NCO_FREQ[1], edge=case.slot(stop + 100))
-    case.reset(edge + 40, core=(0, 10), write=(REG_NCO_FREQ[0], 0x7777), note="core alone")
+    case.reset(edge + 40, core=(0, 10), write=(REG_NCO_FREQ[0], 0x7777), first=first_cycle(first_rng, feedback=1),
+               note="core alone")
     case.seg.add(4, PRIORITY_SETTING, "set_freq", (0, 0x7777))
     case.take_read(REG_NCO_FREQ[1], freq1)
     case.read(REG_NCO_FREQ[0], 0x7777)
@@ -782,7 +921,22 @@ def make_reset_alone():
     start = case.free + 40
     case.band_stream(0, start, baseband(rng, 30, rms=0.12))
     last = case.band_stream(1, start + 8, baseband(rng, 30, rms=0.12))
-    case.finish(last + 120)
+
+    # A coefficient read that the core reset catches is served in the first cycle after it, so it
+    # returns the reset value.
+    case.wait(last + 120)
+    case.coef_write(TAPS + 3, 0, 0x1234)
+    case.coef_read(TAPS + 3, 0, value=0x1234)
+    edge = case.hang_coef_read(TAPS + 3, 0)
+    case.reset(edge + 1, core=(0, 10), write=(REG_STEP, 0x13), first=first_cycle(first_rng),
+               note="core alone, coefficient read inside")
+    case.seg.add(4, PRIORITY_SETTING, "set_step", (0, 3))
+    case.seg.add(4, PRIORITY_SETTING, "set_step", (1, 1))
+    case.take_read(REG_COEF[0] + 4 * (TAPS + 3), 0, limit=LIMIT_COEF)
+    case.read(REG_STEP, 0x13)
+    case.coef_read(TAPS + 3, 0, value=0)
+    case.read(REG_STATUS, 0)
+    case.finish(case.free + 120)
     return case
 
 
@@ -889,8 +1043,8 @@ def make_capture_abort():
     case.command(UPDATE, band=0, edge=update_edge, taps=3)
     case.read(REG_STATUS, status(UPDATE, valid=1, band=0), edge=update_edge + 200)
     abort_edge = case.command(ABORT, edge=update_edge + 24 + 3 * 1024 + 512)
-    # Whether an aborted update keeps capture_valid is not specified.
-    case.read(REG_STATUS, 0, mask=BUSY_MASK | 0x40, edge=abort_edge + 20)
+    # An abort clears capture_valid only when it stops a capture.
+    case.read(REG_STATUS, status(valid=1, band=0), edge=abort_edge + 20)
     case.probe("abort", abort_edge + 40)
     for tap in range(4):
         for half in (0, 1):
@@ -913,6 +1067,16 @@ def make_capture_abort():
             case.coef_read(entry, half, probe="end", not_before=update_end + 40)
     case.read(REG_STATUS, status(valid=1, band=1))
     case.read(REG_REFUSED, 1)
+
+    edge = case.command(SAVE, set_index=2)
+    abort_edge = case.command(ABORT, edge=edge + 60)
+    case.read(REG_STATUS, status(valid=1, band=1), edge=abort_edge + 20, note="an aborted save keeps capture_valid")
+
+    # A new capture clears capture_valid as soon as it is accepted.
+    edge = case.command(CAPTURE, band=0)
+    case.read(REG_STATUS, status(CAPTURE, band=1), edge=edge + 20, note="capture_valid cleared")
+    abort_edge = case.command(ABORT)
+    case.read(REG_STATUS, status(band=1), mask=ALL_BITS & ~0x40, edge=abort_edge + 20)
     case.finish(max(case.free + 40, stop - 200))
     return case
 
@@ -950,6 +1114,9 @@ def make_capture_phase():
         capture_feedback(case, band, received, starts, latency, 0, first + 1023 + 6)
 
         case.command(CAPTURE, band=band, edge=capture_edge)
+        if phase > 0:
+            # The capture before this one completed on the other band.
+            case.read(REG_STATUS, status(CAPTURE, band=other), edge=capture_edge + 20, note="capture_valid cleared")
         capture_end = ref0 + 16 * 1023 + latency + 16
         case.poll(REG_STATUS, 0, 1, capture_end - 100, 20000, capture_end)
         case.read(REG_STATUS, status(valid=1, band=band))
@@ -1030,7 +1197,25 @@ def make_sets():
         current.update(values)
         check(not_before=edge + 420)
     case.read(REG_REFUSED, 4)
-    case.finish(max(case.free, stop) + 200)
+
+    # The shared read port serves a client read every three cycles, so these saves start at every
+    # phase of that pattern. Each set is restored and read back. Entry 0 is the first entry a save
+    # reads and is made non-zero.
+    case.wait(stop + 200)
+    load({(0, 0): 0x2A5A5, (0, 1): 0xD5A5B})
+    edge = case.free
+    for set_index, spacing in enumerate((0, 600, 602, 604)):
+        edge = case.slot(even(max(edge + spacing, case.free + 4)))
+        case.command(SAVE, set_index=set_index, edge=edge)
+        case.poll(REG_STATUS, 0, 1, edge + 8, 420, edge + 400)
+    for set_index in range(4):
+        case.coef_write(0, 0, 0)
+        case.coef_write(0, 1, 0)
+        edge = case.command(RESTORE, set_index=set_index)
+        case.poll(REG_STATUS, 0, 1, edge + 8, 420, edge + 400)
+        for half in (0, 1):
+            case.coef_read(0, half, value=current[(0, half)])
+    case.finish(case.free + 200)
     return case
 
 
@@ -1101,6 +1286,18 @@ def make_errors():
     # A read and a write of one register in one cycle: the read sees the old value.
     case.write_read(REG_NCO_FREQ[1], 0x0F0F0F0F, 0xA5A55A5A)
     case.read(REG_NCO_FREQ[1], 0x0F0F0F0F)
+
+    # A channel that arrives alone is held until the other one comes.
+    case.split_write(REG_NCO_FREQ[1], 0x3C3C3C3C, data_first=False, gap=6)
+    case.read(REG_NCO_FREQ[1], 0x3C3C3C3C)
+    case.split_write(REG_NCO_FREQ[1], 0x0F0F0F0F, data_first=True, gap=2)
+    case.read(REG_NCO_FREQ[1], 0x0F0F0F0F)
+    case.split_write(REG_COEF[1] + 4 * 5, 0x54321, data_first=True, gap=4)
+    case.split_write(REG_COEF[0] + 4 * 5, 0xABCDE, data_first=False, gap=2)
+    case.coef_read(5, 1, value=0x54321)
+    case.coef_read(5, 0, value=0xABCDE)
+    case.coef_write(5, 0, 0)
+    case.coef_write(5, 1, 0)
 
     # coefficient fields, sign extension
     case.coef_write(3, 0, 0x000C0000)
