@@ -24,7 +24,8 @@ Conventions
   shift. Every stage that drops bits rounds once this way and then saturates.
 - Clock edges are rising edges of ``clk``, numbered in cycles. A sample "enters at edge t"
   when its valid is high at the port and the input register loads it at edge t.
-- ``LANES`` is the top-level parameter (default 2, range 1 to 3). ``T = 8·LANES`` is the
+- ``LANES`` is the top-level parameter (default 1, range 1 to 3). The default was set by the
+  first synthesis (run record r01). ``T = 8·LANES`` is the
   number of taps per band and ``D = 4·LANES`` is the centre tap.
 
 Normal operation
@@ -201,8 +202,9 @@ with ``x[i]`` = 0 for i < 0 and ``conj(x)`` = ``(xi, −xq)``, so the real part 
 product is ``er·xr + ei·xi`` and the imaginary part ``ei·xr − er·xi``. The sum needs 44
 bits. Tap k's new value is requested at edge ``h + 24 + 1024·(k+1)`` and committed under
 the rule above. The update ends, and ``busy`` falls, within 4 cycles of the last commit,
-so a 16-tap update takes at most 16,422 cycles from its command (the statement of work
-allows 16,500).
+so an update takes at most 1,024·T + 38 cycles from its command: 8,230 at ``LANES`` = 1 and
+16,422 at ``LANES`` = 2, within the 16,500 of the statement of work. At ``LANES`` = 3 it
+takes 24,614 cycles, which exceeds that figure.
 
 An update leaves the captured data in place, so a second update on the same capture is
 allowed.

@@ -58,7 +58,7 @@ Coefficient file ports
   presents the next request at edge c+1, and the file never commits one port at two
   consecutive edges.
 - Read clients (correlator, save, AXI): the same handshake, with ``ack`` and ``data``
-  together in one cycle. The correlator has its own port (R2 at ``LANES`` = 2); save and AXI
+  together in one cycle. At ``LANES`` = 2 the correlator has its own port (R2), and save and AXI
   share the last port, save first. At ``LANES`` = 3 all three share R3 in the order
   correlator, save, AXI; at ``LANES`` = 1 each has its own port.
 

@@ -46,7 +46,7 @@ def error_power_db(result, centre):
 
 def main():
     rng = random.Random(2718)
-    model = DucModel(lanes=2)
+    model = DucModel(lanes=1)
     taps = model.taps
     centre = taps // 2
     model.set_step(BAND, STEP)

@@ -1,6 +1,6 @@
 // Dual-band digital upconverter with adaptive group-delay equalization.
 module libeccio_duc #(
-    parameter int LANES = 2
+    parameter int LANES = 1
 ) (
     input  logic        clk,
     input  logic        rst_n,
