@@ -43,7 +43,8 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
 
 # CONTINUOUS INTEGRATION
-# The flow runs through placement, and the early sign-off judges the placed database.
+# The flow runs through placement and its setup repair, and the early sign-off judges that
+# database.
 ci: model-test bench-ci eq-lanes xprop floorplan-check-test place-ci early
 
 bench-ci:
@@ -55,8 +56,8 @@ eq-lanes:
 xprop:
 	tests/xprop/run.sh
 
-early: $(FLOW_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb -j 8 --out build/signoff-early
+early: $(FLOW_DIR)/3_repair.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_repair.odb -j 8 --out build/signoff-early
 
 # SYNTHESIS
 # Stages follow the content of their inputs, not their dates: the stamp changes only when a hash

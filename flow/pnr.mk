@@ -18,7 +18,7 @@ PNR_OPENROAD = PNR_DIR=$(PNR_DIR) SYNTH_NETLIST=$(PNR_NETLIST) FUNC_SDC=$(PNR_SD
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(PNR_DIR))/xdg \
 	openroad -no_init -exit
 
-.PHONY: floorplan macros pins region pdn scan place place-ci rf-report \
+.PHONY: floorplan macros pins region pdn scan place repair place-ci rf-report \
 	floorplan-check floorplan-check-test FORCE
 
 # STAGES
@@ -50,6 +50,8 @@ $(eval $(call pnr_stage,scan,$(PNR_DIR)/2_6_scan.odb,$(PNR_SCRIPTS)/scan.tcl,\
 	$(PNR_DIR)/2_5_pdn.odb))
 $(eval $(call pnr_stage,place,$(PNR_DIR)/3_place.odb,$(PNR_SCRIPTS)/place.tcl,\
 	$(PNR_DIR)/2_6_scan.odb $(PNR_SCRIPTS)/stitch.tcl $(PNR_SDC_FILES)))
+$(eval $(call pnr_stage,repair,$(PNR_DIR)/3_repair.odb,$(PNR_SCRIPTS)/repair.tcl,\
+	$(PNR_DIR)/3_place.odb $(PNR_SDC_FILES)))
 $(eval $(call pnr_stage,rf_report,$(PNR_REPORTS)/rf_report.rpt,$(PNR_SCRIPTS)/rf_report.tcl,\
 	$(PNR_DIR)/3_place.odb $(PNR_SDC_FILES)))
 $(eval $(call pnr_stage,place_ci,$(PNR_REPORTS)/place_ci.rpt,$(PNR_SCRIPTS)/place_ci.tcl,\
@@ -63,7 +65,8 @@ pins: $(PNR_DIR)/2_3_pins.odb
 region: $(PNR_DIR)/2_4_region.odb
 pdn: $(PNR_DIR)/2_5_pdn.odb
 scan: $(PNR_DIR)/2_6_scan.odb
-place: $(PNR_DIR)/3_place.odb $(PNR_REPORTS)/rf_report.rpt
+place: $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_repair.odb $(PNR_REPORTS)/rf_report.rpt
+repair: $(PNR_DIR)/3_repair.odb
 rf-report: $(PNR_REPORTS)/rf_report.rpt
 
 # CHECKS

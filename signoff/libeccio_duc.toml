@@ -15,6 +15,15 @@ sdc = ["constraints/libeccio_duc_func.sdc"]
 name = "shift"
 sdc = ["constraints/libeccio_duc_shift.sdc"]
 
+# SCAN PORTS, FUNCTIONAL MODE
+# The specification gives scan ports a budget only in shift mode. In func mode scan_en is 0,
+# so they carry no data, and they keep the shift budget against clk to stay constrained.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
