@@ -13,13 +13,14 @@ Findings
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 4 28 7 28 21 12
 
    * - #
      - failing case
      - severity
      - fix, or reason for none
      - covered by
+     - status
    * - 1
      - Both reset pins rise in one cycle. The divider restarts after the AXI reset has gone,
        so no AXI flop is clocked in reset and the slave comes up in a random state. The
@@ -30,6 +31,7 @@ Findings
        pulse widths of 4 cycles are specified.
      - bench runs ``resets_together`` and ``axi_reset_in_core_reset``, and the four-state
        Icarus run after reset
+     - passes
    * - 2
      - At ``LANES`` = 3 three lanes need a coefficient read every cycle but only two ports
        fed lanes. At ``LANES`` = 1 a port had no reader.
@@ -38,6 +40,7 @@ Findings
        save and AXI readback in that order, so the file has four read ports and two write
        ports at every ``LANES``.
      - equalizer test at ``LANES`` = 1, 2 and 3
+     - passes
    * - 3
      - A capture waits for feedback that never comes, every command is refused, and only a
        core reset frees the block.
@@ -45,6 +48,7 @@ Findings
      - An abort command that is never refused. A capture also fails by itself on a gap of
        more than 32 cycles in either stream.
      - bench run ``capture_abort``
+     - passes
    * - 4
      - An AXI reset alone clears the NCO words and the running command's settings, so both
        bands land on one carrier.
@@ -52,6 +56,7 @@ Findings
      - The datapath's settings and the command state live in core-domain registers that
        only ``rst_n`` clears.
      - bench run ``reset_alone``
+     - passes
    * - 5
      - A band's output cadence depends on the other band, because the lanes' windows move
        its output by up to 8 cycles.
@@ -59,18 +64,21 @@ Findings
      - Each equalized sample is released exactly 21 cycles after it enters, and each
        composite word pairs samples by their own entry edges.
      - bench run ``phases`` and the RTL latency assertion
+     - passes
    * - 6
      - With the main tap at 0, the LMS cannot correct a pre-echo.
      - serious
      - The main tap is the centre tap D = 4·``LANES``, reset to a unit tap, and the error is
        x[n−D] − f[n].
      - model demonstration ``model/lms_echo.py`` and bench run ``workload``
+     - passes (20.8 dB after four updates)
    * - 7
      - Lane multiplexers beside each lane put about 1,800 nets across the register file.
      - serious
      - Each lane port is built in two levels, 8:1 beside the storage and 4:1 beside the lane,
        so about 224 nets per lane cross.
      - register file report at placement with its congestion map
+     - report exists (r02), no overflow
    * - 8
      - An own clock trunk leaves gated branches unbalanced, and a gate on the band input
        registers breaks the port-register window.
@@ -79,6 +87,7 @@ Findings
        gated ones included.
      - clock tree run with the project's skew and insertion script, and sign-off's clocks
        check
+     - not run yet
    * - 9
      - The stage budget left out skew and most of the derate, leaving no room for wire
        between regions.
@@ -86,34 +95,40 @@ Findings
      - Three budgets (740, 640 and 575 ps) and a wire-only register stage at each crossing
        between regions.
      - placed timing at the slow corner with scan flops, clock gates, OCV and uncertainty
+     - r02: −1.7 ps after repair, ideal clocks
    * - 10
      - A restore or an update gives some samples a mix of old and new taps.
      - minor
      - The claim of one coherent set per sample is dropped. Each write commits outside its
        band's window, and the specification states from which sample it takes effect.
      - bench runs ``workload`` and ``sets``
+     - passes, restore compared outside its transition
    * - 11
      - A save holds the shared read port while an AXI coefficient read needs it.
      - minor
      - Fixed priority: correlator, then save, then AXI readback, which waits.
      - bench run ``sets``
+     - passes
    * - 12
      - A short synthesis target with SLVT allowed would exceed the 28% SLVT cap.
      - minor
      - Synthesis at the real period in LVT. SLVT enters only in repair and is counted at
        every stage.
      - the project's SLVT share report at each stage
+     - not written yet; LVT only so far
    * - 13
      - Soft-blocked channels push the capture read registers 26 to 44 µm from ``rd_out``.
      - minor
      - The capture macros are mirrored to bring ``rd_out`` north, and only the channel mouths
        are soft-blocked.
      - floorplan check in CI and the placement picture
+     - passes
    * - 14
      - ``u_sets`` above the register file would route its 137 nets around itself.
      - minor
      - ``u_sets`` stands on the file's flank at its height, pins toward the file.
      - floorplan check in CI and the placement picture
+     - passes
    * - 15
      - The SoC's AXI bridge is clocked by ``s_axi_aclk``, which stops during a core reset, so
        it gets no edge while ``s_axi_aresetn`` is low and waits forever for a response that
@@ -123,6 +138,7 @@ Findings
        ``s_axi_aclk``, and the bridge must use it as its reset.
      - bench runs ``resets_together`` and ``axi_reset_in_core_reset`` with a synchronously
        reset master
+     - passes
    * - 16
      - With feedback counted from the capture command, the alignment between reference and
        feedback moves by one sample with the command's phase within a sample period.
@@ -130,12 +146,14 @@ Findings
      - Feedback counting starts at the edge at which reference sample 0 enters, and feedback
        entering at that edge counts.
      - bench run ``capture_phase`` (all 16 command phases)
+     - passes
    * - 17
      - A stopped band keeps adding its last mixed sample to every composite word.
      - serious
      - Each mixed sample is used in exactly one composite word, and a band with no sample
        adds zero. The rule is in the specification and the model.
      - bench run ``phases`` (band started and stopped)
+     - passes
    * - 18
      - After an AXI reset alone the slave looks idle while an update runs, so a coefficient
        write or a restore is accepted and W1 can meet W0. After a core reset alone the AXI
@@ -144,6 +162,7 @@ Findings
      - ``busy`` lives in the core domain with the engines and is cleared only by completion,
        abort or ``rst_n``. Refusal and status both read it.
      - bench run ``reset_alone`` (AXI reset during an update, then a refused write)
+     - passes
    * - 19
      - The feedback band switches during a capture, so the stored pairs are misaligned by
        hundreds of samples and the next update corrupts the taps.
@@ -152,3 +171,4 @@ Findings
        stream, ends the capture with an error, and an update is refused until a capture
        succeeds.
      - bench run ``capture_abort``
+     - passes
