@@ -25,8 +25,8 @@ out_valid          out   1     clk          high on every second cycle from the 
 s_axi_aclk         out   1                  AXI clock, ``clk``/2, clocks the SoC's AXI bridge
 s_axi_aresetn      in    1     async        AXI reset, active low, at least 4 ``clk`` cycles
 s_axi_aresetn_out  out   1     s_axi_aclk   stretched AXI reset for the bridge, active low
-s_axi_aw*, w*, b*  AXI4-Lite write channels, 12-bit address, 32-bit data
-s_axi_ar*, r*      AXI4-Lite read channels
+s_axi_aw*, w*, b*  both  \-    s_axi_aclk   AXI4-Lite write channels, 12-bit address, 32-bit data
+s_axi_ar*, r*      both  \-    s_axi_aclk   AXI4-Lite read channels
 scan_en            in    1     static       scan shift enable
 test_mode          in    1     static       test mode: resets held inactive, AXI clock ungated
 scan_in[7:0]       in    8     clk          scan chain inputs
@@ -84,20 +84,20 @@ Addresses are byte addresses. Bits not listed read as 0 and are ignored on write
 whose ``wstrb`` is not 4'b1111 gets SLVERR. An address outside the map gets DECERR. A write
 to a read-only register gets SLVERR.
 
-=============== ======== ====== =========================================================
-address         name     access content
-=============== ======== ====== =========================================================
-0x000           ID       RO     0x4C44_0001 + (LANES << 8)
-0x004           STATUS   RO/W1C see below
-0x008           REFUSED  RO     15:0 count of refused writes, saturating at 0xFFFF
-0x00C           COMMAND  WO     2:0 operation, 4 band, 9:8 set; reads as 0
-0x010           NCO_FREQ0 RW    31:0 frequency word of band 0
-0x014           NCO_FREQ1 RW    31:0 frequency word of band 1
-0x018           STEP     RW     2:0 band 0 step field s0, 6:4 band 1 step field s1
-0x01C           CAPTURE_OFFSET RW 9:0 feedback samples skipped at capture start
-0x400 + 4e      COEF_I   RW     19:0 I part of coefficient entry e, read sign-extended
-0x600 + 4e      COEF_Q   RW     19:0 Q part of coefficient entry e, read sign-extended
-=============== ======== ====== =========================================================
+=============== ============== ====== ====================================================
+address         name           access content
+=============== ============== ====== ====================================================
+0x000           ID             RO     0x4C44_0001 + (LANES << 8)
+0x004           STATUS         RO/W1C see below
+0x008           REFUSED        RO     15:0 count of refused writes, saturating at 0xFFFF
+0x00C           COMMAND        WO     2:0 operation, 4 band, 9:8 set; reads as 0
+0x010           NCO_FREQ0      RW     31:0 frequency word of band 0
+0x014           NCO_FREQ1      RW     31:0 frequency word of band 1
+0x018           STEP           RW     2:0 band 0 step field s0, 6:4 band 1 step field s1
+0x01C           CAPTURE_OFFSET RW     9:0 feedback samples skipped at capture start
+0x400 + 4e      COEF_I         RW     19:0 I part of coefficient entry e, read sign-extended
+0x600 + 4e      COEF_Q         RW     19:0 Q part of coefficient entry e, read sign-extended
+=============== ============== ====== ====================================================
 
 Coefficient entry e = b·T + k is tap k of band b, for e < 16·LANES. Higher entries are
 outside the map. The step of band b is 2^−(8+s_b).
@@ -118,23 +118,23 @@ bit  name              access meaning
 
 COMMAND operations:
 
-==== ========= ===============================================================================
-code operation refused with SLVERR when
-==== ========= ===============================================================================
-1    capture   busy
-2    update    busy, or capture_valid is 0
-3    save      busy
-4    restore   busy
-7    abort     never
-0,5,6 none     always (not a command)
-==== ========= ===============================================================================
+======= ========= ===========================================================
+code    operation refused with SLVERR when
+======= ========= ===========================================================
+1       capture   busy
+2       update    busy, or capture_valid is 0
+3       save      busy
+4       restore   busy
+7       abort     never
+0, 5, 6 none      always (not a command)
+======= ========= ===========================================================
 
 A write to ``COEF_I`` or ``COEF_Q`` while busy is refused with SLVERR. Each refusal of a
 command (codes 0, 5 and 6 included) or of a coefficient write adds 1 to ``REFUSED``. Address,
 strobe and read-only errors are not counted. A command with a bad ``wstrb`` is not carried
-out. A capture command clears ``capture_valid`` when it is accepted. An accepted coefficient write gets
-its response after the value is committed to the coefficient file, so a read that follows
-the response returns it.
+out. A capture command clears ``capture_valid`` when it is accepted. An accepted
+coefficient write gets its response after the value is committed to the coefficient file,
+so a read that follows the response returns it.
 
 Reset values and which reset clears what
 ----------------------------------------

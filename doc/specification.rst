@@ -97,13 +97,13 @@ for I and Q separately, with ``x`` = 0 before the first input since the core res
 centre tap is 1.0 (2^17), so the centre phase passes the delayed input unchanged. The
 coefficients have 17 fraction bits and sum to exactly 2^16, so the DC gain is exactly 1:
 
-==== ==== ==================================================== ============= ==========
-stage taps q_0 .. q_{M-1}                                        passband edge stopband
-==== ==== ==================================================== ============= ==========
-HB1   23  82128, −23839, 10759, −4864, 1907, −555               0.175·fs_out  57.7 dB
-HB2   11  78223, −15230, 2543                                   0.100·fs_out  62.9 dB
-HB3    7  74358, −8822                                          0.050·fs_out  66.7 dB
-==== ==== ==================================================== ============= ==========
+===== ===== ========================================= ============= ========
+stage taps  q_0 .. q_{M-1}                            passband edge stopband
+===== ===== ========================================= ============= ========
+HB1   23    82128, −23839, 10759, −4864, 1907, −555   0.175·fs_out  57.7 dB
+HB2   11    78223, −15230, 2543                       0.100·fs_out  62.9 dB
+HB3   7     74358, −8822                              0.050·fs_out  66.7 dB
+===== ===== ========================================= ============= ========
 
 fs_out is the stage's output rate. The passband ripple is at most 0.015 dB in every stage.
 The usable band is therefore ±23.2 MHz around each band's carrier. The generator of these
@@ -234,13 +234,13 @@ an aborted update had already committed keep their new values.
 Clocks and resets
 -----------------
 
-============= ====================== =========================================================
-clock         frequency              source
-============= ====================== =========================================================
-``clk``       1062.5 MHz (941.176 ps) port ``clk``, from the clock generator
-``axi_clk``   531.25 MHz             clock gate on ``clk``, enabled on alternate cycles
-``s_axi_aclk`` 531.25 MHz            ``axi_clk`` forwarded to the output port
-============= ====================== =========================================================
+============== ======================== ==============================================
+clock          frequency                source
+============== ======================== ==============================================
+``clk``        1062.5 MHz (941.176 ps)  port ``clk``, from the clock generator
+``axi_clk``    531.25 MHz               clock gate on ``clk``, enabled on alternate cycles
+``s_axi_aclk`` 531.25 MHz               ``axi_clk`` forwarded to the output port
+============== ======================== ==============================================
 
 ``axi_clk`` rises on every second rising edge of ``clk`` and is high for half a ``clk``
 period (SDC ``-edges {1 2 5}``). The enable comes from a divider register in the ``clk``
