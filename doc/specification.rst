@@ -350,6 +350,7 @@ core after synthesis. Data flows west to east.
   of the core domain. Below the trunk the tree builder builds every net, gated ones
   included. The AXI clock gate sits at the centre of the AXI registers.
 - Power: M1 and M2 follow-pins, M5 and M6 straps (M5 crossing the macros to reach their M4
-  pins), M8 and M9 straps with vias stacked through M7. Static drop stays within 3% per
+  pins), and M8 and M9 straps. M6 and M8 run the same way and never cross, so short M7
+  straps under the M9 straps join them. Static drop stays within 3% per
   rail at the workload's power, counting 2.0 mW per ``fakeram_256x64`` and 1.2 mW for
   ``fakeram7_128x64``.

@@ -67,7 +67,11 @@ tree, where the clock latencies change the picture anyway.
 Not checked
 -----------
 
-Hold, the clock tree and routing were not run. SLVT was not used, so its share is 0%.
+Hold, the clock tree and routing were not run. The fence holds the history, the
+coefficient file and the lane, found by name and fan-out because flat synthesis drops the
+unit names on logic cells. The client read registers of the coefficient file are named after
+top-level nets and sit outside the fence. The fakeram Liberty views are read once for both
+corners (STA-1140 on the second read), which must be settled before hold is judged. SLVT was not used, so its share is 0%.
 ``signoff run --early`` on the repaired database passed placement (taps), sdc, constrained
 and exceptions once the scan ports were given their func-mode budget (they first failed
 sdc with no ``[[timing.port]]`` for ``scan_in*`` and ``scan_out*`` in func mode).
