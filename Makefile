@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(FLOW_REPORTS) OBJECTS_DIR=$(FLOW_OBJECTS) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all ci lint model-test bench bench-ci eq-lanes xprop early synth synth-timing clean-flow FORCE
+.PHONY: all ci lint model-test bench bench-ci eq-lanes vt-share vt-share-test xprop early synth synth-timing clean-flow FORCE
 
 all: lint synth
 
@@ -45,13 +45,21 @@ bench:
 # CONTINUOUS INTEGRATION
 # The flow runs through placement and its setup repair, and the early sign-off judges that
 # database.
-ci: model-test bench-ci eq-lanes xprop floorplan-check-test place-ci early
+ci: model-test bench-ci eq-lanes xprop floorplan-check-test place-ci vt-share vt-share-test early
 
 bench-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff-ci
 
 eq-lanes:
 	tests/eq_lanes/run.sh
+
+# SLVT may be at most 28% of the cells at every stage. The checker must also refuse a
+# report that breaks the cap.
+vt-share: $(FLOW_DIR)/3_repair.odb
+	python3 flow/scripts/check_vt_share.py $(FLOW_REPORTS)/3_repair_cells.rpt
+
+vt-share-test:
+	! python3 flow/scripts/check_vt_share.py tests/cases/cell_usage_slvt_40pct.json
 
 xprop:
 	tests/xprop/run.sh

@@ -115,7 +115,7 @@ Findings
      - Synthesis at the real period in LVT. SLVT enters only in repair and is counted at
        every stage.
      - the project's SLVT share report at each stage
-     - not written yet; LVT only so far
+     - passes at placement, 0% (LVT only so far)
    * - 13
      - Soft-blocked channels push the capture read registers 26 to 44 µm from ``rd_out``.
      - minor

@@ -11,8 +11,8 @@ run   stage reached                    commit         WNS (ps) TNS (ps)   hold  
 r01   synthesis, LANES = 2             f3f4435        +151     0          n/a    n/a        n/a   12,545     77,686
 r01   synthesis, LANES = 1             bc36e16        +146     0          n/a    n/a        n/a   10,774     62,654
 r02   placement, LANES = 2             e739479 (a)    −101.1   −3,621.5   n/a    0 (b)      n/a   13,388     78,240
-r02   placement, LANES = 1             e739479        −50.4    −932.9     n/a    0 (b)      n/a   11,491     60,259
-r02   placement and repair, LANES = 1  e739479 (c)    −1.7     −2.4       n/a    n/a        n/a   11,494     60,276
+r02   placement, LANES = 1             e739479        −50.4    −932.9     n/a    0 (b)      n/a   11,491     63,055
+r02   placement and repair, LANES = 1  e739479 (c)    −1.7     −2.4       n/a    n/a        n/a   11,494     63,069
 ===== ================================ ============== ======== ========== ====== ========== ===== ========== ========
 
 (a) The RTL of f3f4435, where ``LANES`` was 2, with the flow scripts of e739479.

@@ -21,7 +21,7 @@ with the run that made each. ``LANES`` = 1.
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 °C, OCV 5% | 941.176 ps | WNS −1.7 ps after placement and repair (ideal clocks) | r02 placement |
-| cells | about 50,000 placed (``LANES`` 1 to 3) | 60,276 placed before the clock tree | r02 placement |
+| cells | about 50,000 placed (``LANES`` 1 to 3) | 63,069 placed before the clock tree, taps aside | r02 placement |
 | utilization at start | 50% | 49.6% | r02 placement |
 | outline | 1.6:1 east-west | 200.88 × 125.82 µm (1.60:1) | r02 placement |
 | update of all taps | 16,500 cycles | 8,226 (8 taps) | bench workload |
@@ -29,7 +29,7 @@ with the run that made each. ``LANES`` = 1.
 | equalizer latency | 28 cycles | 21 (RTL assertion) | bench, all runs |
 | coverage, lines / branches | 90% | 99.7% / 99.5% | signoff coverage |
 | mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | signoff mutants |
-| SLVT share | at most 28% of cells | 0% (LVT only so far) | r02 placement |
+| SLVT share | at most 28% of cells | 0% of 63,069 (LVT only so far) | `make vt-share`, r02 placement |
 | pins by edge, macro orientation, fence, routing layers, chains | the plan's floorplan | all items pass | floorplan check, r02 |
 | register file | report area, slack per read port, overflow | see r02 and the register file report | r02 placement |
 | hold at FF, insertion delay, skew, IR drop, DRC, LVS | see the statement of work | not run yet | |
