@@ -51,8 +51,8 @@ Open:
 
 - Clock tree, routing, GDS, hand-off views and the full `signoff` run in both modes.
 - Two endpoints miss setup by up to 1.7 ps after placement repair, with ideal clocks.
-- The project's scripts for insertion delay, skew, SLVT share and the scan shift
-  simulation need the clock tree and the routed netlist.
+- The project's scripts for insertion delay and skew and the scan shift simulation need
+  the clock tree and the routed netlist. The SLVT share check runs after placement repair.
 
 ## Known weaknesses
 
