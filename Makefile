@@ -93,3 +93,4 @@ clean-flow:
 FORCE:
 
 -include flow/pnr.mk
+-include flow/late.mk

@@ -13,11 +13,18 @@ r01   synthesis, LANES = 1             bc36e16        +146     0          n/a   
 r02   placement, LANES = 2             e739479 (a)    −101.1   −3,621.5   n/a    0 (b)      n/a   13,388     78,240
 r02   placement, LANES = 1             e739479        −50.4    −932.9     n/a    0 (b)      n/a   11,491     63,055
 r02   placement and repair, LANES = 1  e739479 (c)    −1.7     −2.4       n/a    n/a        n/a   11,494     63,069
+r03   clock tree, LANES = 1            1b8a506 (d)    −3.2     −6.5       −201.8 n/a        n/a   n/a        69,734
+r03   global route, LANES = 1          1b8a506 (d)    −51.0    −2,268.5   −204.3 0          n/a   n/a        69,734
+r03   detailed route, stopped          1b8a506 (d)    n/a      n/a        n/a    n/a        3,065 n/a        n/a
 ===== ================================ ============== ======== ========== ====== ========== ===== ========== ========
 
 (a) The RTL of f3f4435, where ``LANES`` was 2, with the flow scripts of e739479.
 (b) Global route of the placed database by the register file report, whole core.
 (c) With the setup repair stage (``flow/scripts/repair.tcl``) added in the next commit.
+(d) With the clock tree and routing stages (``flow/late.mk``) added in the next commit.
+    Hold is at FF; the clock tree row's hold is on the crossings between the two clocks,
+    which read short with both corners loaded. The DRC figure is the router's count when it
+    was stopped in its first pass.
 
-Hold is judged only after the clock tree, and DRC only after routing; neither stage has
-been run yet. Cell counts exclude the 2,810 tap cells.
+Hold is judged only after the clock tree, and DRC only after routing. Cell counts exclude
+the 2,810 tap cells.

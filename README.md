@@ -10,8 +10,9 @@ The block has five fakeram macros, an AXI4-Lite register interface and full scan
 
 ![placed layout](runs/r02_first_placement.png)
 
-The block is **not signed off**. It has been synthesized and placed; the clock tree,
-routing, GDS and the full sign-off run are still open (see Status).
+The block is **not signed off**. It has been synthesized, placed and given a first clock
+tree and global route; detailed routing, GDS and the full sign-off run are still open (see
+Status).
 
 ## Targets and results
 
@@ -32,7 +33,10 @@ with the run that made each. ``LANES`` = 1.
 | SLVT share | at most 28% of cells | 0% of 63,069 (LVT only so far) | `make vt-share`, r02 placement |
 | pins by edge, macro orientation, fence, routing layers, chains | the plan's floorplan | all items pass | floorplan check, r02 |
 | register file | report area, slack per read port, overflow | see r02 and the register file report | r02 placement |
-| hold at FF, insertion delay, skew, IR drop, DRC, LVS | see the statement of work | not run yet | |
+| insertion delay, SS | 350 ps (``clk``), 420 ps (``axi_clk``) | 378.3 and 423.8 ps, missed | r03 clock tree |
+| skew, SS | 80 ps per domain | 127.7 ps (``clk``, missed), 67.5 ps (``axi_clk``) | r03 clock tree |
+| hold at FF | 8 ps uncertainty | +9.9 ps in ``clk``; crossings unchecked | r03 clock tree |
+| IR drop, DRC, LVS, routed timing | see the statement of work | not run yet (detailed route stopped) | r03 |
 
 ## Status
 
@@ -49,10 +53,12 @@ Closed:
 
 Open:
 
-- Clock tree, routing, GDS, hand-off views and the full `signoff` run in both modes.
+- A clock tree that meets insertion and skew (runs/r03: the specification's trunk is not
+  built yet), detailed routing, GDS, hand-off views and the full `signoff` run in both
+  modes. `make cts grt route` runs the first attempts, outside CI.
 - Two endpoints miss setup by up to 1.7 ps after placement repair, with ideal clocks.
-- The project's scripts for insertion delay and skew and the scan shift simulation need
-  the clock tree and the routed netlist. The SLVT share check runs after placement repair.
+- The scan shift simulation needs the routed netlist. The clock report (`make
+  clock-report`) and the SLVT share check exist and run.
 
 ## Known weaknesses
 
