@@ -16,13 +16,15 @@ Status).
 
 ## Targets and results
 
-Figures come from commit e739479 and the setup repair stage added after it (runs/runs.rst),
-with the run that made each. ``LANES`` = 1.
+Figures come from the runs in runs/runs.rst: placement from e739479 with the repair stage
+committed in f5982e1, and the clock tree from 1b8a506 with the stages committed in d9e91ac.
+The bench, coverage and mutant figures are from bc36e16, whose RTL and tests are those of
+main. `LANES` = 1.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 °C, OCV 5% | 941.176 ps | WNS −1.7 ps after placement and repair (ideal clocks) | r02 placement |
-| cells | about 50,000 placed (``LANES`` 1 to 3) | 63,069 placed before the clock tree, taps aside | r02 placement |
+| cells | about 50,000 placed (`LANES` 1 to 3) | 63,069 placed before the clock tree, taps aside | r02 placement |
 | utilization at start | 50% | 49.6% | r02 placement |
 | outline | 1.6:1 east-west | 200.88 × 125.82 µm (1.60:1) | r02 placement |
 | update of all taps | 16,500 cycles | 8,226 (8 taps) | bench workload |
@@ -33,9 +35,9 @@ with the run that made each. ``LANES`` = 1.
 | SLVT share | at most 28% of cells | 0% of 63,069 (LVT only so far) | `make vt-share`, r02 placement |
 | pins by edge, macro orientation, fence, routing layers, chains | the plan's floorplan | all items pass | floorplan check, r02 |
 | register file | report area, slack per read port, overflow | see r02 and the register file report | r02 placement |
-| insertion delay, SS | 350 ps (``clk``), 420 ps (``axi_clk``) | 378.3 and 423.8 ps, missed | r03 clock tree |
-| skew, SS | 80 ps per domain | 127.7 ps (``clk``, missed), 67.5 ps (``axi_clk``) | r03 clock tree |
-| hold at FF | 8 ps uncertainty | +9.9 ps in ``clk``; crossings unchecked | r03 clock tree |
+| insertion delay, SS | 350 ps (`clk`), 420 ps (`axi_clk`) | 378.3 and 423.8 ps, missed | r03 clock tree |
+| skew, SS | 80 ps per domain | 127.7 ps (`clk`, missed), 67.5 ps (`axi_clk`) | r03 clock tree |
+| hold at FF | 8 ps uncertainty | +9.9 ps in `clk`; crossings unchecked | r03 clock tree |
 | IR drop, DRC, LVS, routed timing | see the statement of work | not run yet (detailed route stopped) | r03 |
 
 ## Status
@@ -44,12 +46,13 @@ Closed:
 
 - Specification, interface, unit notes and the review table in `doc/`.
 - Bit-exact Python model with self-tests and the two-sided echo demonstration.
-- Full RTL at every ``LANES`` value, with ``LANES`` = 1 chosen after the first synthesis
+- Full RTL at every `LANES` value, with `LANES` = 1 chosen after the first synthesis
   (runs/r01_first_synthesis.rst).
 - Self-checking testbench (nine runs), mutants and coverage under `signoff`, the equalizer
-  test at ``LANES`` = 1, 2 and 3, and the four-state reset run.
+  test at `LANES` = 1, 2 and 3, and the four-state reset run.
 - Constraints for the `func` and `shift` modes, synthesis, floorplan, power grid, scan
-  insertion and stitching, and placement as the project's own stages.
+  insertion and stitching, placement and setup repair as the project's own stages.
+- CI: `.ci/run` runs `make ci`, which passed from a clean checkout in about 30 minutes.
 
 Open:
 
@@ -65,17 +68,17 @@ Open:
 These were found by tests, by unit benches or by reasoning, and are not fixed:
 
 - A command that the AXI side accepts in the cycle a core reset starts is carried out after
-  the reset. An update then runs on the old capture although ``capture_valid`` is 0.
+  the reset. An update then runs on the old capture although `capture_valid` is 0.
 - W1 waits one cycle longer than needed after a W0 commit. The two never meet in this
   design, because AXI writes and restores are refused during an update, so only the unit
   test sees it.
 - Three mutants cannot be seen at the ports: the reset value of the lane pipeline's
-  ``op_last``, ``acc_last`` stuck at 1, and an extra read enable on the capture macros. Each
+  `op_last`, `acc_last` stuck at 1, and an extra read enable on the capture macros. Each
   was worked through and the port traces compared; they are listed, not hidden.
 - The equalizer's release stage and lane-sum register have no cycle to spare when a sample
   waits the full 8 cycles for its window.
-- Not verified: ``REFUSED`` reaching 0xFFFF, a write accepted exactly as a core reset
-  starts, and ``LANES`` = 2 and 3 beyond the equalizer unit test. At ``LANES`` = 3 an
+- Not verified: `REFUSED` reaching 0xFFFF, a write accepted exactly as a core reset
+  starts, and `LANES` = 2 and 3 beyond the equalizer unit test. At `LANES` = 3 an
   update takes 24,614 cycles, over the 16,500 of the statement of work.
 - The halfband generator reproduces the specification's integers with reweighting settings
   chosen to match them, so it shows that the table is a near-equiripple design, not how it
