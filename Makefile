@@ -94,3 +94,6 @@ FORCE:
 
 -include flow/pnr.mk
 -include flow/late.mk
+-include flow/final.mk
+-include flow/scan.mk
+-include flow/signoff.mk

@@ -1,6 +1,6 @@
-LATE_ROUTE_LIMIT ?= 2700
+LATE_ROUTE_LIMIT ?= 7200
 
-.PHONY: cts grt route clock-report clock-report-test
+.PHONY: tree cts hold grt route clock-report clock-report-test
 
 # STAGES
 # As in the placement stages: name, output, script, inputs, and a time limit in seconds. A stage
@@ -18,32 +18,43 @@ $(2): $(PNR_STAMPS)/$(1).sha
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(PNR_LOGS)/times.txt
 endef
 
-$(eval $(call late_stage,cts,$(PNR_DIR)/4_cts.odb,$(PNR_SCRIPTS)/cts.tcl,\
-	$(PNR_DIR)/3_repair.odb $(PNR_SDC_FILES),,7200))
+$(eval $(call late_stage,tree,$(PNR_DIR)/4_1_tree.odb,$(PNR_SCRIPTS)/cts.tcl,\
+	$(PNR_DIR)/3_repair.odb $(PNR_SDC_FILES),,3600))
+$(eval $(call late_stage,cts,$(PNR_DIR)/4_cts.odb,$(PNR_SCRIPTS)/cts_repair.tcl,\
+	$(PNR_DIR)/4_1_tree.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SDC_FILES),,7200))
+$(eval $(call late_stage,hold,$(PNR_DIR)/4_hold.odb,$(PNR_SCRIPTS)/hold_fast.tcl,\
+	$(PNR_DIR)/4_cts.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SCRIPTS)/corner.tcl $(PNR_SDC_FILES),CORNER=fast,3600))
 $(eval $(call late_stage,grt,$(PNR_DIR)/5_1_grt.odb,$(PNR_SCRIPTS)/grt.tcl,\
-	$(PNR_DIR)/4_cts.odb $(PNR_SDC_FILES),,3600))
+	$(PNR_DIR)/4_hold.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SDC_FILES),,3600))
 $(eval $(call late_stage,route,$(PNR_DIR)/5_2_route.odb,$(PNR_SCRIPTS)/route.tcl,\
 	$(PNR_DIR)/5_1_grt.odb $(PNR_SDC_FILES),,$(LATE_ROUTE_LIMIT)))
 
-# Insertion delay and skew per domain at SS and FF.
-$(eval $(call late_stage,cts_clock,$(PNR_REPORTS)/4_cts_clock.rpt,$(PNR_SCRIPTS)/clock_report.tcl,\
-	$(PNR_DIR)/4_cts.odb $(PNR_SDC_FILES),\
-	CLOCK_DB=$(PNR_DIR)/4_cts.odb CLOCK_PARASITICS=placement CLOCK_REPORT=$(PNR_REPORTS)/4_cts_clock.rpt,1800))
-$(eval $(call late_stage,route_clock,$(PNR_REPORTS)/5_2_route_clock.rpt,$(PNR_SCRIPTS)/clock_report.tcl,\
-	$(PNR_DIR)/5_2_route.odb $(PNR_SDC_FILES),\
-	CLOCK_DB=$(PNR_DIR)/5_2_route.odb CLOCK_PARASITICS=extracted CLOCK_REPORT=$(PNR_REPORTS)/5_2_route_clock.rpt,1800))
+# Insertion delay and skew per domain, one corner a session.
+define clock_report
+$(eval $(call late_stage,$(1)_clock_$(3),$(PNR_REPORTS)/$(2)_clock_$(3).rpt,$(PNR_SCRIPTS)/clock_report.tcl,\
+	$(PNR_DIR)/$(2).odb $(PNR_SCRIPTS)/corner.tcl $(PNR_SDC_FILES),\
+	CORNER=$(3) CLOCK_DB=$(PNR_DIR)/$(2).odb CLOCK_PARASITICS=$(4) CLOCK_REPORT=$(PNR_REPORTS)/$(2)_clock_$(3).rpt,1800))
+endef
+$(eval $(call clock_report,cts,4_hold,slow,placement))
+$(eval $(call clock_report,cts,4_hold,fast,placement))
+$(eval $(call clock_report,route,5_2_route,slow,extracted))
+$(eval $(call clock_report,route,5_2_route,fast,extracted))
+CLOCK_REPORTS_CTS = $(PNR_REPORTS)/4_hold_clock_slow.rpt $(PNR_REPORTS)/4_hold_clock_fast.rpt
+CLOCK_REPORTS_ROUTE = $(PNR_REPORTS)/5_2_route_clock_slow.rpt $(PNR_REPORTS)/5_2_route_clock_fast.rpt
 
-cts: $(PNR_DIR)/4_cts.odb $(PNR_REPORTS)/4_cts_clock.rpt
+tree: $(PNR_DIR)/4_1_tree.odb
+cts: $(PNR_DIR)/4_cts.odb
+hold: $(PNR_DIR)/4_hold.odb $(CLOCK_REPORTS_CTS)
 grt: $(PNR_DIR)/5_1_grt.odb
-route: $(PNR_DIR)/5_2_route.odb $(PNR_REPORTS)/5_2_route_clock.rpt
-clock-report: $(PNR_REPORTS)/4_cts_clock.rpt
+route: $(PNR_DIR)/5_2_route.odb $(CLOCK_REPORTS_ROUTE)
+clock-report: $(CLOCK_REPORTS_CTS)
 
 # CHECKS
 # The placed database has no tree, so its unbuffered clock nets must miss the targets.
 clock-report-test: $(PNR_DIR)/3_repair.odb
 	mkdir -p $(PNR_LOGS) $(PNR_REPORTS) $(PNR_DIR)/xdg
 	chmod 700 $(PNR_DIR)/xdg
-	if CLOCK_DB=$< CLOCK_PARASITICS=placement CLOCK_REPORT=$(PNR_REPORTS)/3_repair_clock.rpt \
+	if CORNER=slow CLOCK_DB=$< CLOCK_PARASITICS=placement CLOCK_REPORT=$(PNR_REPORTS)/3_repair_clock.rpt \
 		$(PNR_OPENROAD) $(PNR_SCRIPTS)/clock_report.tcl > $(PNR_LOGS)/clock_report_test.log 2>&1; then \
 		echo "clock_report.tcl passed a database without a clock tree"; exit 1; fi
 	grep -E '^clk +SS .* FAIL' $(PNR_REPORTS)/3_repair_clock.rpt

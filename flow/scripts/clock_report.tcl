@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corner.tcl]
 
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
@@ -17,12 +17,11 @@ if {$::env(CLOCK_PARASITICS) eq "extracted"} {
 # LIMITS
 set insertion_limit {clk 350 axi_clk 420}
 set skew_limit 80
-set corner_tag {slow SS fast FF}
 
 # MEASUREMENT
 # Latency of each register's active edge, midway between early and late, in seconds. Clock
-# gates and the fakerams are no sinks and are left out. Note that with both corners loaded,
-# axi_clk at FF carries the slow latency up to its gate, so that figure reads high.
+# gates and the fakerams are no sinks and are left out. Each corner is measured in a session of
+# its own, since with both loaded axi_clk takes the slow latency up to its gate at the fast one.
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 
 set out [open $::env(CLOCK_REPORT) w]
@@ -32,31 +31,30 @@ puts $out [format "%-8s %-6s %9s %9s %9s %6s %7s %s" domain corner registers ins
 dict for {clock limit} $insertion_limit {
   set found [sta::find_clock $clock]
   set propagated [expr {$found ne "NULL" && [$found is_propagated]}]
-  dict for {corner tag} $corner_tag {
-    set times {}
-    if {$propagated && [dict exists $latencies $clock]} {
-      dict for {pin corners} [dict get $latencies $clock] {
-        if {[dict exists $corners $corner]} {
-          lappend times [expr {[dict get $corners $corner] * 1e12}]
-        }
+  set times {}
+  if {$propagated && [dict exists $latencies $clock]} {
+    dict for {pin corners} [dict get $latencies $clock] {
+      if {[dict size $corners] != 1} {
+        error "expected one corner at [get_full_name $pin], found [dict keys $corners]"
       }
+      lappend times [expr {[lindex [dict values $corners] 0] * 1e12}]
     }
-    if {![llength $times]} {
-      puts $out [format "%-8s %-6s %9s %9s %9s %6s %7s %s" $clock $tag 0 - - - FAIL \
-        "no propagated latency at the registers"]
+  }
+  if {![llength $times]} {
+    puts $out [format "%-8s %-6s %9s %9s %9s %6s %7s %s" $clock $corner_tag 0 - - - FAIL \
+      "no propagated latency at the registers"]
+    incr failed
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}$times]
+  set skew [expr {$latest - [tcl::mathfunc::min {*}$times]}]
+  foreach item {insertion skew} value [list $latest $skew] bound [list $limit $skew_limit] {
+    set result [expr {$value <= $bound ? "PASS" : "FAIL"}]
+    if {$result eq "FAIL"} {
       incr failed
-      continue
     }
-    set latest [tcl::mathfunc::max {*}$times]
-    set skew [expr {$latest - [tcl::mathfunc::min {*}$times]}]
-    foreach item {insertion skew} value [list $latest $skew] bound [list $limit $skew_limit] {
-      set result [expr {$value <= $bound ? "PASS" : "FAIL"}]
-      if {$result eq "FAIL"} {
-        incr failed
-      }
-      puts $out [format "%-8s %-6s %9d %9.1f %9.1f %6d %7s %s" $clock $tag [llength $times] \
-        $latest $skew $bound $result $item]
-    }
+    puts $out [format "%-8s %-6s %9d %9.1f %9.1f %6d %7s %s" $clock $corner_tag [llength $times] \
+      $latest $skew $bound $result $item]
   }
 }
 close $out

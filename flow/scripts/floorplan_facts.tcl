@@ -51,6 +51,7 @@ foreach name {synth_cell_area synth_macro_area eq_cell_area} {
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
+set fill_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
@@ -58,6 +59,8 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[string match TAPCELL* [$master getName]]} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    set fill_area [expr {$fill_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -65,6 +68,7 @@ foreach inst [$block getInsts] {
 fact cell_area $cell_area
 fact tap_area $tap_area
 fact macro_area $macro_area
+fact fill_area $fill_area
 
 # TRACKS
 set tracks {}
@@ -139,6 +143,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[string match TAPCELL* [$master getName]]} {
     lappend taps([$box yMin]) [expr {([$box xMin] + [$box xMax]) / 2}]
+    continue
+  }
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
     continue
   }
   foreach halo $halo_boxes {

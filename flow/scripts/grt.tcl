@@ -1,22 +1,47 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] fence.tcl]
 set_thread_count 8
 
-read_db $results_dir/4_cts.odb
+read_db $results_dir/4_hold.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # GLOBAL ROUTE
-# M2 carries the pin access under the follow-pins, so it keeps a little more in reserve than
-# the platform's own 0.25 on the other layers.
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3-$max_routing_layer 0.25
+# M2 and M3 carry the pin access under the follow-pins. With 0.35 and 0.25 there, the first
+# detailed route put 60% of the wire on them and ended its first pass with 16,696 violations,
+# 11,000 of them on M2 (r04). More reserve there and less above lifts the long wires to M4 to M7.
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
 
 # The stage keeps a congested result, so that it can be judged. Detailed routing must not
 # start from it while the congestion report lists any overflow.
 global_route -congestion_iterations 30 -congestion_report_file $reports_dir/5_1_grt_congestion.rpt \
   -allow_congestion -verbose
+
+# TIMING REPAIR
+# Setup read 50 ps worse at global route than at the tree. Sizing and buffering on the routed
+# estimate, with the changed nets routed again. The clk/axi_clk crossings stay out of hold repair
+# here, as in the tree stage, since both corners are loaded.
+estimate_parasitics -global_routing
+set before [open $reports_dir/5_1_grt_before_repair.rpt w]
+puts $before "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $before "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $before "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+close $before
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -max_passes 8 -skip_pin_swap
+set_false_path -hold -from [get_clocks clk] -to [get_clocks axi_clk]
+set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks clk]
+repair_timing -hold -hold_margin 5 -setup_margin 0
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks axi_clk]
+unset_path_exceptions -hold -from [get_clocks axi_clk] -to [get_clocks clk]
+join_fence $block
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/5_1_grt_congestion_repair.rpt
+check_placement -verbose
 
 write_db $results_dir/5_1_grt.odb
 

@@ -8,13 +8,28 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Global route keeps a congested result. The router does not start from one.
-set congestion $reports_dir/5_1_grt_congestion.rpt
-if {[file exists $congestion] && [file size $congestion] > 0} {
-  error "global route left overflow, see $congestion"
+foreach congestion [list $reports_dir/5_1_grt_congestion.rpt $reports_dir/5_1_grt_congestion_repair.rpt] {
+  if {[file exists $congestion] && [file size $congestion] > 0} {
+    error "global route left overflow, see $congestion"
+  }
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports_dir/5_2_route_drc.rpt -verbose 1
+# The routing layers come from read_constraints (set_routing_layers).
+set route_args [list -output_drc $reports_dir/5_2_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# Diodes where the routed wires break the antenna ratio, then the router again over the
+# changed nets, up to three rounds. What is left is counted in the report.
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $reports_dir/5_2_route_antenna_$round.rpt]
+  puts "Antenna round $round: $violations nets in violation"
+  if {$violations == 0} break
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $reports_dir/5_2_route_antenna.rpt
 
 write_db $results_dir/5_2_route.odb
 
