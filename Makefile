@@ -48,7 +48,7 @@ bench:
 ci: model-test bench-ci eq-lanes xprop floorplan-check-test place-ci vt-share vt-share-test early
 
 bench-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci
 
 eq-lanes:
 	tests/eq_lanes/run.sh

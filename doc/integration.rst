@@ -9,18 +9,18 @@ specification.
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database:
+``make views`` builds the hand-off views from the final database into ``build/flow/views/``:
 
-============ ================================================ ==================================
-view         file                                             note
-============ ================================================ ==================================
-layout       ``build/views/libeccio_duc.gds``                 kit cells and macros as instances
-abstract     ``build/views/libeccio_duc.lef``                 pins, obstructions up to M7
-timing       ``build/views/libeccio_duc_{ss,ff}.lib``          each written in a session of its own
-netlist      ``build/views/libeccio_duc.v``                   flat, with scan
-parasitics   ``build/views/libeccio_duc_{ss,ff}.spef``
-constraints  ``build/views/libeccio_duc_{func,shift}.sdc``
-============ ================================================ ==================================
+============ ==================================================== ===================================
+view         file                                                 note
+============ ==================================================== ===================================
+layout       ``build/flow/views/libeccio_duc.gds``                kit cells and macros as instances
+abstract     ``build/flow/views/libeccio_duc.lef``                pins, obstructions on M1 to M9
+timing       ``build/flow/views/libeccio_duc_{ss,ff}.lib``        each written in a session of its own
+netlist      ``build/flow/views/libeccio_duc.v``                  flat, with scan
+parasitics   ``build/flow/views/libeccio_duc_{ss,ff}.spef``
+constraints  ``build/flow/views/libeccio_duc_{func,shift}.sdc``
+============ ==================================================== ===================================
 
 The Liberty views are written from SDC files without ``set_driving_cell``, because the
 timing model would otherwise count the port's driver into every arc.

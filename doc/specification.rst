@@ -346,9 +346,13 @@ core after synthesis. Data flows west to east.
   pins M5 and M7.
 - Signals use M1 to M7. M8 and M9 carry power only, and the block's supply pins are the M9
   straps.
-- Clock: the root is at the southwest corner, and a trunk on M6 and M7 runs to the centre
-  of the core domain. Below the trunk the tree builder builds every net, gated ones
-  included. The AXI clock gate sits at the centre of the AXI registers.
+- Clock: the root is a BUFx16f at the ``clk`` pin in the southwest corner, whose trunk runs
+  to the tree's root buffer at the centre of the core registers. Below it the tree builder
+  builds every net, gated ones included. The AXI clock gate sits at the centre of the AXI
+  registers. The gate, the five fakerams and the ``s_axi_aclk`` port are kept off the tree
+  while it is built, and each is then driven by a buffer of its own from the ``clk`` net
+  whose arrival matches the registers' mean (for ``s_axi_aclk``, the AXI leaf nearest the
+  pin). Clock nets are routed on M4 to M7. The trunk is not held to M6 and M7.
 - Power: M1 and M2 follow-pins, M5 and M6 straps (M5 crossing the macros to reach their M4
   pins), and M8 and M9 straps. M6 and M8 run the same way and never cross, so short M7
   straps under the M9 straps join them. Static drop stays within 3% per

@@ -16,6 +16,9 @@ r02   placement and repair, LANES = 1  e739479 (c)    −1.7     −2.4       n/
 r03   clock tree, LANES = 1            1b8a506 (d)    −3.2     −6.5       −201.8 n/a        n/a   n/a        69,734
 r03   global route, LANES = 1          1b8a506 (d)    −51.0    −2,268.5   −204.3 0          n/a   n/a        69,734
 r03   detailed route, stopped          1b8a506 (d)    n/a      n/a        n/a    n/a        3,065 n/a        n/a
+r04   detailed route, stopped          dadec21 (e)    n/a      n/a        n/a    n/a        8,949 n/a        n/a
+r05   clock tree and hold at FF        dadec21        −4.7     −4.8       +10.0  n/a        n/a   12,154     69,671
+r05   global route                     dadec21        −19.9    −206.2     (f)    0          n/a   n/a        70,009
 ===== ================================ ============== ======== ========== ====== ========== ===== ========== ========
 
 (a) The RTL of f3f4435, where ``LANES`` was 2, with the flow scripts of e739479.
@@ -25,6 +28,11 @@ r03   detailed route, stopped          1b8a506 (d)    n/a      n/a        n/a   
     Hold is at FF; the clock tree row's hold is on the crossings between the two clocks,
     which read short with both corners loaded. The DRC figure is the router's count when it
     was stopped in its first pass.
+
+(e) The global route of r03 with the detailed route stage of dadec21, stopped in its second
+    pass. The DRC figure is the router's count at that point.
+(f) Hold at global route is judged with both corners loaded, where the crossings between
+    the clocks read short, and is taken again at FF alone after routing.
 
 Hold is judged only after the clock tree, and DRC only after routing. Cell counts exclude
 the 2,810 tap cells.

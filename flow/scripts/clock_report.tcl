@@ -8,7 +8,11 @@ set_propagated_clock [all_clocks]
 # Routed databases are extracted. Earlier ones take the placement estimate with the clock
 # wires on M5, as the tree was built.
 if {$::env(CLOCK_PARASITICS) eq "extracted"} {
+  # The extractor does not annotate the timer by itself, so its SPEF is read back.
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file rootname $::env(CLOCK_REPORT)].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

@@ -34,7 +34,10 @@ check_antennas -report_file $reports_dir/5_2_route_antenna.rpt
 write_db $results_dir/5_2_route.odb
 
 # REPORTS
+# The extractor does not annotate the timer by itself, so its SPEF is read back.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/5_2_route.spef
+read_spef $results_dir/5_2_route.spef
 report_path_groups $reports_dir/5_2_route_groups.rpt
 set summary [open $reports_dir/5_2_route_summary.rpt w]
 puts $summary "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
