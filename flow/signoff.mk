@@ -1,4 +1,5 @@
 SIGNOFF_OUT ?= build/signoff
+SIGNOFF_ARGS ?= -j 8
 
 .PHONY: signoff signoff-run signoff-targets
 
@@ -20,7 +21,7 @@ signoff-targets: $(PNR_REPORTS)/floorplan_facts_final.json $(CLOCK_REPORTS_ROUTE
 # Every check of the command in both modes, after the project's own scripts. The command's
 # verdict is its last line, and only SIGNOFF PASS is signed off.
 signoff-run: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
 # Each part runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_PARTS = gds views signoff-targets scan-sim scan-sim-test xprop signoff-run

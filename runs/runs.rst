@@ -19,6 +19,8 @@ r03   detailed route, stopped          1b8a506 (d)    n/a      n/a        n/a   
 r04   detailed route, stopped          dadec21 (e)    n/a      n/a        n/a    n/a        8,949 n/a        n/a
 r05   clock tree and hold at FF        dadec21        −4.7     −4.8       +10.0  n/a        n/a   12,154     69,671
 r05   global route                     dadec21        −19.9    −206.2     (f)    0          n/a   n/a        70,009
+r06   detailed route, stopped          0b30eb4        n/a      n/a        n/a    n/a        1,473 n/a        n/a
+r06   first-pass route, sign-off (g)   0b30eb4 (h)    +5.0     0          −50.7  n/a        (g)   9,020      69,995
 ===== ================================ ============== ======== ========== ====== ========== ===== ========== ========
 
 (a) The RTL of f3f4435, where ``LANES`` was 2, with the flow scripts of e739479.
@@ -33,6 +35,11 @@ r05   global route                     dadec21        −19.9    −206.2     (f
     pass. The DRC figure is the router's count at that point.
 (f) Hold at global route is judged with both corners loaded, where the crossings between
     the clocks read short, and is taken again at FF alone after routing.
+
+(g) Timing by ``signoff`` on extracted parasitics, worst of every mode and corner. The
+    router's own count after its first pass was 14,743; sign-off found 710 shorts and 11 of 14
+    DRC rule groups failing (signoff/pending). Area is the cells' area without fill.
+(h) With the route stage stopping after its first pass at 14 threads, committed with r06.
 
 Hold is judged only after the clock tree, and DRC only after routing. Cell counts exclude
 the 2,810 tap cells.

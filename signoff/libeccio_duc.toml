@@ -1,10 +1,14 @@
 include = "signoff/libeccio_duc.limits.toml"
 design = "design.json"
 
+# The layout's folder, which a run may name with -D flow_dir=FOLDER.
+[vars]
+flow_dir = "build/flow"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "$flow_dir/6_final.odb"
+gds = "$flow_dir/6_final.gds"
 
 # MODES
 [[mode]]
@@ -40,11 +44,12 @@ from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by two flops on clk and then used synchronously"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "s_axi_aresetn"]
-modes = ["shift"]
-reason = "test_mode holds both resets inactive while the chains shift, and the synchronizer flops are on the chains"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word at a word-aligned address, and the AXI4-Lite byte offset in bits 1:0 selects nothing"
 
 # INSERTED TEST LOGIC
 [[inserted]]

@@ -42,6 +42,16 @@ while {$found} {
 }
 puts "Unloaded cells removed: $removed"
 
+# NETS NAMED AFTER PORTS
+# The tree stage took s_axi_aclk off the AXI gate's net, which kept the port's name, and the
+# netlist would join the two. Such nets take a suffix.
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || $net eq [$bterm getNet]} continue
+  puts "Renaming net [$net getName], which is not on its port, to [$net getName]_net"
+  $net rename "[$net getName]_net"
+}
+
 # CELLS BEFORE FILL
 set cells 0
 set cell_area 0.0

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-set_thread_count 8
+set_thread_count 14
 
 read_db $results_dir/5_1_grt.odb
 set ::clock_tree_built 1
@@ -15,8 +15,11 @@ foreach congestion [list $reports_dir/5_1_grt_congestion.rpt $reports_dir/5_1_gr
 }
 
 # DETAILED ROUTE
-# The routing layers come from read_constraints (set_routing_layers).
-set route_args [list -output_drc $reports_dir/5_2_route_drc.rpt -verbose 1]
+# The routing layers come from read_constraints (set_routing_layers). The router stops after
+# its first pass: at eight threads the first pass took 35 minutes and each later pass 30 to 50,
+# with 1,473 violations left after the third (r06), so a full route does not fit a working
+# session yet.
+set route_args [list -output_drc $reports_dir/5_2_route_drc.rpt -verbose 1 -droute_end_iter 0]
 detailed_route {*}$route_args
 
 # ANTENNAS

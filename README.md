@@ -8,60 +8,84 @@ into one composite stream for the DAC at 531.25 Msps. A block LMS engine compare
 reference samples with the observation receiver's feedback and corrects the equalizer taps.
 The block has five fakeram macros, an AXI4-Lite register interface and full scan.
 
-![placed layout](runs/r02_first_placement.png)
+![routed layout](runs/r06_route.png)
 
-The block is **not signed off**. It has been synthesized, placed and given a first clock
-tree and global route; detailed routing, GDS and the full sign-off run are still open (see
-Status).
+The block is **not signed off**. It has been taken once through the whole flow to a dirty
+GDS (the detailed route stops after its first pass), and `signoff` has judged every check
+in both modes. What failed is listed in signoff/pending with its figures.
 
 ## Targets and results
 
-Figures come from the runs in runs/runs.rst: placement from e739479 with the repair stage
-committed in f5982e1, and the clock tree from 1b8a506 with the stages committed in d9e91ac.
-The bench, coverage and mutant figures are from bc36e16, whose RTL and tests are those of
-main. `LANES` = 1.
+Figures come from the runs in runs/runs.rst. The placement, clock tree, routing and sign-off
+figures are from runs r05 and r06, with the flow of 0b30eb4 and the first-pass route stage
+committed with r06 (sign-off figures in runs/signoff.csv); the bench, coverage and mutant figures are
+from the RTL frozen at bc36e16, which is that of main. `LANES` = 1.
+
+The design is flat, so the timing that `signoff` reports is the flat timing of the whole
+block.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 °C, OCV 5% | 941.176 ps | WNS −1.7 ps after placement and repair (ideal clocks) | r02 placement |
-| cells | about 50,000 placed (`LANES` 1 to 3) | 63,069 placed before the clock tree, taps aside | r02 placement |
-| utilization at start | 50% | 49.6% | r02 placement |
+| core clock, SS 0.63 V 100 °C, OCV 5%, extracted | 941.176 ps | setup +5.0 ps at SS, both modes, every corner | signoff, r06 |
+| hold | 0 ps, 8 ps uncertainty | missed: func −32.8 ps (1 endpoint at SS, 6 at FF), shift −50.7 ps (3 at SS, 8 at FF) | signoff, r06 |
+| cells | about 50,000 placed (`LANES` 1 to 3) | 69,995 after routing, taps and fill aside (62,649 synthesised) | r06 final, signoff size |
+| utilization at start | 50% | 49.6%; 48.3% of the free core after routing, fill aside | r02, r06 final |
 | outline | 1.6:1 east-west | 200.88 × 125.82 µm (1.60:1) | r02 placement |
 | update of all taps | 16,500 cycles | 8,226 (8 taps) | bench workload |
 | composite interval | 2 cycles | 2 | bench workload |
 | equalizer latency | 28 cycles | 21 (RTL assertion) | bench, all runs |
 | coverage, lines / branches | 90% | 99.7% / 99.5% | signoff coverage |
 | mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | signoff mutants |
-| SLVT share | at most 28% of cells | 0% of 63,069 (LVT only so far) | `make vt-share`, r02 placement |
-| pins by edge, macro orientation, fence, routing layers, chains | the plan's floorplan | all items pass | floorplan check, r02 |
+| SLVT share | at most 28% of cells | 0% of 69,995 | `check_vt_share.py`, r06 final |
+| pins by edge, macro orientation, fence, routing layers, chains | the plan's floorplan | all items pass | floorplan check, r05 placement |
 | register file | report area, slack per read port, overflow | see r02 and the register file report | r02 placement |
-| insertion delay, SS | 350 ps (`clk`), 420 ps (`axi_clk`) | 378.3 and 423.8 ps, missed | r03 clock tree |
-| skew, SS | 80 ps per domain | 127.7 ps (`clk`, missed), 67.5 ps (`axi_clk`) | r03 clock tree |
-| hold at FF | 8 ps uncertainty | +9.9 ps in `clk`; crossings unchecked | r03 clock tree |
-| IR drop, DRC, LVS, routed timing | see the statement of work | not run yet (detailed route stopped) | r03 |
+| insertion delay, SS, extracted | 350 ps (`clk`), 420 ps (`axi_clk`) | 345.0 and 321.8 ps | clock report, r06 |
+| skew, SS and FF, extracted | 80 ps per domain | `clk` 74.3 and 50.2 ps, `axi_clk` 15.5 and 9.3 ps | clock report, r06 |
+| scan shift, eight chains | every chain shifts | 8 of 8 pass on the final netlist | `make scan-sim`, r06 |
+| DRC, LVS, routing | clean | missed: first-pass route, 710 shorts, 11 of 14 DRC rule groups fail | signoff, r06 |
+| IR drop, power | 3% per rail | not measured: the workload fails on the final netlist (s_axi_aclk net) | signoff, r06 |
+| equivalence, gate-level simulation | final netlist equals RTL | missed on the joined s_axi_aclk net; synthesised netlist passes | signoff, r06 |
 
 ## Status
 
 Closed:
 
-- Specification, interface, unit notes and the review table in `doc/`.
+- Specification, interface, unit notes, integration notes and the review table in `doc/`.
 - Bit-exact Python model with self-tests and the two-sided echo demonstration.
 - Full RTL at every `LANES` value, with `LANES` = 1 chosen after the first synthesis
   (runs/r01_first_synthesis.rst).
 - Self-checking testbench (nine runs), mutants and coverage under `signoff`, the equalizer
   test at `LANES` = 1, 2 and 3, and the four-state reset run.
-- Constraints for the `func` and `shift` modes, synthesis, floorplan, power grid, scan
-  insertion and stitching, placement and setup repair as the project's own stages.
-- CI: `.ci/run` runs `make ci`, which passed from a clean checkout in about 30 minutes.
+- Constraints for the `func` and `shift` modes, and the project's own stages from synthesis
+  to GDS and hand-off views (below).
+- Scan: eight chains on the layout netlist pass the project's shift simulation (`make
+  scan-sim`), which fails on four kinds of broken netlist (`make scan-sim-test`).
+- Clock trees: the project's clock report passes insertion delay and skew in both domains
+  at SS and FF on the placement estimate (r05).
+- RTL freeze (below), and coverage in CI.
+- CI: `.ci/run` runs `make ci`, which passed from a clean checkout in 29 minutes at
+  0b30eb4.
 
 Open:
 
-- A clock tree that meets insertion and skew (runs/r03: the specification's trunk is not
-  built yet), detailed routing, GDS, hand-off views and the full `signoff` run in both
-  modes. `make cts grt route` runs the first attempts, outside CI.
-- Two endpoints miss setup by up to 1.7 ps after placement repair, with ideal clocks.
-- The scan shift simulation needs the routed netlist. The clock report (`make
-  clock-report`) and the SLVT share check exist and run.
+- Sign-off: every item in signoff/pending. The main ones are a detailed route that ends
+  (r06: 1,473 violations left after three passes and 2 hours), and the AXI gate's net that
+  kept the name `s_axi_aclk` and is joined to the port in the final netlist, which fails
+  equivalence, the final gate-level simulation, power and IR. `make final` now renames such
+  nets, but the checks were not run again on the renamed database.
+- Hold ECO for the 1 to 8 endpoints per corner that miss (a scan input and the reset
+  synchronizer's first stage), buffers on 44 input ports, and 61 slew misses at SS.
+- `make signoff` exists but has not been run from a clean checkout. This session's sign-off
+  was run as five `signoff run --only` groups side by side (timing, layout, decks, logic,
+  function with project), which together cover every check in both modes.
+- Detailed routing at full length, fill and GDS without DRC markers, and hand-off views from
+  a clean layout (`make views` builds them from the dirty one).
+
+## RTL freeze
+
+The RTL is frozen at bc36e16, the last commit that changed `rtl/`. Every later RTL change
+needs a reason from a report, a review or a failing test, recorded in runs/. None has been
+made since.
 
 ## Known weaknesses
 
@@ -90,15 +114,34 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model tests, `signoff run signoff/libeccio_duc.toml --only lock,design,bench,mutants`,
-the equalizer test at each lane count, the four-state reset run, the floorplan checker's own
-negative case, synthesis through placement and its setup repair with the flow's checks,
-and `signoff run --early` on the repaired database. It takes about 30 minutes. Stages are rebuilt when the content of their
-inputs changes. Results go to `build/`, which should be a link to a cache folder outside the
-checkout.
+It runs the model tests, `signoff run signoff/libeccio_duc.toml --only
+lock,design,bench,coverage,mutants`, the equalizer test at each lane count, the four-state
+reset run, the floorplan checker's own negative case, synthesis through placement and its
+setup repair with the flow's checks, the SLVT share check and its negative case, and
+`signoff run --early` on the repaired database. It takes about 30 minutes. Stages are
+rebuilt when the content of their inputs changes. Results go to `build/`, which should be a
+link to a cache folder outside the checkout.
 
-Other targets: `make lint`, `make bench`, `make synth`, `make synth-timing`, `make place`,
-`make floorplan-check`.
+The layout flow, outside CI, runs in stages:
+
+| target | stage | time on 8 threads |
+|---|---|---|
+| `make repair` | synthesis, floorplan, macros, pins, fence, power grid, scan, placement, setup repair | 30 min |
+| `make tree cts hold` | clock tree, its hookup and repair, hold at FF alone, clock report | 15 min |
+| `make grt` | global route with repair | 10 min |
+| `make route` | detailed route, extraction, routed clock report | 25 min (first pass, 14 threads) |
+| `make final gds views` | fill, final database, GDS and hand-off views | 10 min |
+| `make signoff` | everything above, then the project's own checks and `signoff run` | |
+
+`make signoff` runs the GDS and views, the targets that the command does not measure
+(outline, pin sides, macros, utilization and taps on the final database, insertion delay and
+skew per domain after routing, the SLVT share, the register file report), the scan shift
+simulation and its negative cases, the four-state run, and then every check of the
+command in both modes. It fails if any of them fails or cannot run.
+
+Other targets: `make lint`, `make bench`, `make synth`, `make synth-timing`,
+`make floorplan-check`, `make clock-report`, `make final-check-test`, `make gds-check-test`,
+`make views-check-test`.
 
 ## Tools
 
@@ -116,7 +159,7 @@ The project needs the machine's installed tools and nothing from outside the rep
 | `rtl/` | SystemVerilog, one module per file, top `libeccio_duc` |
 | `tb/` | top-level testbench and the fakeram models |
 | `model/` | bit-exact reference model, halfband and NCO table generators |
-| `tests/` | generated cases, equalizer test at each lane count, four-state run |
+| `tests/` | generated cases, equalizer test at each lane count, four-state run, scan shift test |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the project's own Tcl stages |
 | `signoff/` | sign-off configuration and the locked limits |
