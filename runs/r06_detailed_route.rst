@@ -98,3 +98,6 @@ this session, and neither were the checks that failed on it.
 After the rename, ``make final gds`` was run again and ``signoff run --only
 equiv,rtl,structure,crossings,gatesim`` passed every item of those checks on the new database
 (its only failures were the pending rows it left empty, which were then removed).
+``signoff run --only power,ir`` then passed on it too: 49.5 mW on the workload (24.1 mW of
+it the fakerams, as stated in the limits) and 1.36% static drop (9.5 mV), an estimate since
+the fakerams' power is only what is stated for them.

@@ -43,7 +43,7 @@ block.
 | skew, SS and FF, extracted | 80 ps per domain | `clk` 74.3 and 50.2 ps, `axi_clk` 15.5 and 9.3 ps | clock report, r06 |
 | scan shift, eight chains | every chain shifts | 8 of 8 pass on the final netlist | `make scan-sim`, r06 |
 | DRC, LVS, routing | clean | missed: first-pass route, 710 shorts, 11 of 14 DRC rule groups fail | signoff, r06 |
-| IR drop, power | 3% per rail | not measured in r06: the workload failed on the joined s_axi_aclk net, and was not run again after the rename | signoff, r06 |
+| IR drop, power | 3% per rail | 1.36% (9.5 mV) static drop at 49.5 mW on the workload (fakeram power as stated, so an estimate) | signoff, r06 after the rename |
 | equivalence, gate-level simulation | final netlist equals RTL | pass (equiv, rtl, structure, crossings, gatesim) after the net rename | signoff, r06 |
 
 ## Status
@@ -71,8 +71,8 @@ Open:
 - Sign-off: every item in signoff/pending. The main one is a detailed route that ends
   (r06: 1,473 violations left after three passes and 2 hours). The final netlist had joined
   the AXI gate's net, which kept the name `s_axi_aclk`, to the port. After `make final`
-  renamed it, equiv, rtl, structure, crossings and gatesim passed on the new database;
-  power and IR were not judged again.
+  renamed it, equiv, rtl, structure, crossings, gatesim, power and IR passed on the new
+  database.
 - Hold ECO for the 1 to 8 endpoints per corner that miss (a scan input and the reset
   synchronizer's first stage), buffers on 44 input ports, and 61 slew misses at SS.
 - `make signoff` exists but has not been run from a clean checkout. This session's sign-off
