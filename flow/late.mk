@@ -1,4 +1,4 @@
-LATE_ROUTE_LIMIT ?= 7200
+LATE_ROUTE_LIMIT ?= 18000
 
 .PHONY: tree cts hold grt route clock-report clock-report-test
 
@@ -22,8 +22,12 @@ $(eval $(call late_stage,tree,$(PNR_DIR)/4_1_tree.odb,$(PNR_SCRIPTS)/cts.tcl,\
 	$(PNR_DIR)/3_repair.odb $(PNR_SDC_FILES),,3600))
 $(eval $(call late_stage,cts,$(PNR_DIR)/4_cts.odb,$(PNR_SCRIPTS)/cts_repair.tcl,\
 	$(PNR_DIR)/4_1_tree.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SDC_FILES),,7200))
-$(eval $(call late_stage,hold,$(PNR_DIR)/4_hold.odb,$(PNR_SCRIPTS)/hold_fast.tcl,\
-	$(PNR_DIR)/4_cts.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SCRIPTS)/corner.tcl $(PNR_SDC_FILES),CORNER=fast,3600))
+$(eval $(call late_stage,hold_fast,$(PNR_DIR)/4_hold_fast.odb,$(PNR_SCRIPTS)/hold.tcl,\
+	$(PNR_DIR)/4_cts.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SCRIPTS)/corner.tcl $(PNR_SDC_FILES),\
+	CORNER=fast HOLD_STAGE=4_hold_fast HOLD_INPUT=4_cts PORT_BUFFERS=1,3600))
+$(eval $(call late_stage,hold,$(PNR_DIR)/4_hold.odb,$(PNR_SCRIPTS)/hold.tcl,\
+	$(PNR_DIR)/4_hold_fast.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SCRIPTS)/corner.tcl $(PNR_SDC_FILES),\
+	CORNER=slow HOLD_STAGE=4_hold HOLD_INPUT=4_hold_fast PORT_BUFFERS=0,3600))
 $(eval $(call late_stage,grt,$(PNR_DIR)/5_1_grt.odb,$(PNR_SCRIPTS)/grt.tcl,\
 	$(PNR_DIR)/4_hold.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SDC_FILES),,3600))
 $(eval $(call late_stage,route,$(PNR_DIR)/5_2_route.odb,$(PNR_SCRIPTS)/route.tcl,\

@@ -32,10 +32,20 @@ puts $before "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_s
 puts $before "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 close $before
 global_route -start_incremental
+
+# Slew after the tree and hold buffers was never repaired on routed estimates, and sign-off found
+# 61 pins over the 320 ps limit at SS, up to 396 ps (r06). The margin covers the step from the
+# global-route estimate to extraction.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -max_passes 8 -skip_pin_swap
+
+# Hold margin covers the step to extraction, where 6 endpoints missed by up to 1.2 ps at FF (r06).
+# The reset pins keep the hold check that shift mode gives them.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks axi_clk]
 set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks clk]
-repair_timing -hold -hold_margin 5 -setup_margin 0
+unset_path_exceptions -hold -from [get_ports {rst_n s_axi_aresetn}]
+set_input_delay {*}$::core_clock -min 0 [get_ports {rst_n s_axi_aresetn}]
+repair_timing -hold -hold_margin 10 -setup_margin 0
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks axi_clk]
 unset_path_exceptions -hold -from [get_clocks axi_clk] -to [get_clocks clk]
 join_fence $block

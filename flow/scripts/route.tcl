@@ -15,11 +15,12 @@ foreach congestion [list $reports_dir/5_1_grt_congestion.rpt $reports_dir/5_1_gr
 }
 
 # DETAILED ROUTE
-# The routing layers come from read_constraints (set_routing_layers). The router stops after
-# its first pass: at eight threads the first pass took 35 minutes and each later pass 30 to 50,
-# with 1,473 violations left after the third (r06), so a full route does not fit a working
-# session yet.
-set route_args [list -output_drc $reports_dir/5_2_route_drc.rpt -verbose 1 -droute_end_iter 0]
+# The routing layers come from read_constraints (set_routing_layers). The first three passes
+# rip up every net and take most of the time (22, 49 and 30 minutes in r06, at 14 and 8 threads);
+# later passes work only where markers remain. The marker file is written every pass, so that a
+# run can be judged while it goes.
+set route_args [list -output_drc $reports_dir/5_2_route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter 40 -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS
