@@ -26,9 +26,9 @@ GDS_ARGS = --top $(DESIGN) --via-lef $(FINAL_TECH_LEF) --allow-empty 'fakeram.*'
 .PHONY: final gds views final-check-test gds-check-test views-sdc-test views-check-test
 
 # FINAL
-$(PNR_STAMPS)/final.sha: $(PNR_DIR)/5_2_route.odb $(PNR_SDC_FILES) FORCE
+$(PNR_STAMPS)/final.sha: $(PNR_DIR)/5_3_eco.odb $(PNR_SDC_FILES) FORCE
 	flow/scripts/stamp.sh $@ $(PNR_SCRIPTS)/final.tcl $(PNR_SCRIPTS)/final_checks.tcl \
-		$(PNR_DIR)/5_2_route.odb $(PNR_SDC_FILES) \
+		$(PNR_DIR)/5_3_eco.odb $(PNR_SDC_FILES) \
 		$(PNR_SETUP)
 
 $(FINAL_OUTPUTS) $(FINAL_REPORTS) &: $(PNR_STAMPS)/final.sha
@@ -100,7 +100,7 @@ views: $(VIEWS)
 # CHECKS
 # The row and supply checks of the final stage must refuse the routed database, which has no
 # filler cells yet, and a filler left off the supply nets.
-final-check-test: $(PNR_DIR)/5_2_route.odb
+final-check-test: $(PNR_DIR)/5_3_eco.odb
 	mkdir -p $(PNR_LOGS)
 	PNR_DIR=$(PNR_DIR) openroad -no_init -exit $(PNR_SCRIPTS)/final_checks_test.tcl \
 		> $(PNR_LOGS)/final_checks_test.log 2>&1 || { tail -n 30 $(PNR_LOGS)/final_checks_test.log; exit 1; }

@@ -1,6 +1,7 @@
 LATE_ROUTE_LIMIT ?= 18000
+LATE_ECO_LIMIT   ?= 5400
 
-.PHONY: tree cts hold grt route clock-report clock-report-test
+.PHONY: tree cts hold grt route eco clock-report clock-report-test
 
 # STAGES
 # As in the placement stages: name, output, script, inputs, and a time limit in seconds. A stage
@@ -32,6 +33,12 @@ $(eval $(call late_stage,grt,$(PNR_DIR)/5_1_grt.odb,$(PNR_SCRIPTS)/grt.tcl,\
 	$(PNR_DIR)/4_hold.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SDC_FILES),,3600))
 $(eval $(call late_stage,route,$(PNR_DIR)/5_2_route.odb,$(PNR_SCRIPTS)/route.tcl,\
 	$(PNR_DIR)/5_1_grt.odb $(PNR_SDC_FILES),,$(LATE_ROUTE_LIMIT)))
+$(eval $(call late_stage,eco_fast,$(PNR_DIR)/5_3_eco_fast.odb,$(PNR_SCRIPTS)/eco.tcl,\
+	$(PNR_DIR)/5_2_route.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SCRIPTS)/corner.tcl $(PNR_SDC_FILES),\
+	CORNER=fast ECO_STAGE=5_3_eco_fast ECO_INPUT=5_2_route,$(LATE_ECO_LIMIT)))
+$(eval $(call late_stage,eco,$(PNR_DIR)/5_3_eco.odb,$(PNR_SCRIPTS)/eco.tcl,\
+	$(PNR_DIR)/5_3_eco_fast.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SCRIPTS)/corner.tcl $(PNR_SDC_FILES),\
+	CORNER=slow ECO_STAGE=5_3_eco ECO_INPUT=5_3_eco_fast,$(LATE_ECO_LIMIT)))
 
 # Insertion delay and skew per domain, one corner a session.
 define clock_report
@@ -41,16 +48,17 @@ $(eval $(call late_stage,$(1)_clock_$(3),$(PNR_REPORTS)/$(2)_clock_$(3).rpt,$(PN
 endef
 $(eval $(call clock_report,cts,4_hold,slow,placement))
 $(eval $(call clock_report,cts,4_hold,fast,placement))
-$(eval $(call clock_report,route,5_2_route,slow,extracted))
-$(eval $(call clock_report,route,5_2_route,fast,extracted))
+$(eval $(call clock_report,route,5_3_eco,slow,extracted))
+$(eval $(call clock_report,route,5_3_eco,fast,extracted))
 CLOCK_REPORTS_CTS = $(PNR_REPORTS)/4_hold_clock_slow.rpt $(PNR_REPORTS)/4_hold_clock_fast.rpt
-CLOCK_REPORTS_ROUTE = $(PNR_REPORTS)/5_2_route_clock_slow.rpt $(PNR_REPORTS)/5_2_route_clock_fast.rpt
+CLOCK_REPORTS_ROUTE = $(PNR_REPORTS)/5_3_eco_clock_slow.rpt $(PNR_REPORTS)/5_3_eco_clock_fast.rpt
 
 tree: $(PNR_DIR)/4_1_tree.odb
 cts: $(PNR_DIR)/4_cts.odb
 hold: $(PNR_DIR)/4_hold.odb $(CLOCK_REPORTS_CTS)
 grt: $(PNR_DIR)/5_1_grt.odb
-route: $(PNR_DIR)/5_2_route.odb $(CLOCK_REPORTS_ROUTE)
+route: $(PNR_DIR)/5_2_route.odb
+eco: $(PNR_DIR)/5_3_eco.odb $(CLOCK_REPORTS_ROUTE)
 clock-report: $(CLOCK_REPORTS_CTS)
 
 # CHECKS

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] final_checks.tcl]
 
-read_db $results_dir/5_2_route.odb
+read_db $results_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

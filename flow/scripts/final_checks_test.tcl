@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] final_checks.tcl]
 
-read_db $::env(PNR_DIR)/5_2_route.odb
+read_db $::env(PNR_DIR)/5_3_eco.odb
 set block [ord::get_db_block]
 
 # UNFILLED ROWS

@@ -1,0 +1,129 @@
+source [file join [file dirname [info script]] corner.tcl]
+source [file join [file dirname [info script]] fence.tcl]
+set_thread_count 14
+
+# HOLD ECO, ONE CORNER A SESSION
+# Hold is judged on the extracted layout with one corner loaded, as sign-off does, and repaired
+# where it misses. New buffers are placed among cells that stay locked, their nets are routed
+# again, and the rest of the wiring is kept.
+set stage $::env(ECO_STAGE)
+set input $::env(ECO_INPUT)
+read_db $results_dir/$input.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+unset_path_exceptions -hold -from [get_ports {rst_n s_axi_aresetn}]
+set_input_delay {*}$::core_clock -min 0 [get_ports {rst_n s_axi_aresetn}]
+read_spef $results_dir/$input.spef
+
+set before [open $reports_dir/${stage}_before.rpt w]
+puts $before "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+puts $before "hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
+puts $before "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+close $before
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} \
+  > $reports_dir/${stage}_before_paths.rpt
+
+# REPAIR
+foreach inst [$block getInsts] {
+  set location([$inst getName]) [$inst getLocation]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Only real misses are repaired. With any change the router runs over the whole block again,
+# which took longer than the 7 buffers of a 4 ps margin were worth (r07).
+set repair [expr {[sta::worst_slack_cmd min] < 0}]
+if {$repair} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0 -setup_margin 0
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+  if {![info exists location([$inst getName])]} {
+    lappend changed $inst
+  }
+}
+puts "ECO buffers: [llength $changed]"
+
+# The router stops after a fixed number of passes and may leave a few markers, all against the
+# supply straps so far (r07). The signal nets named in its last report are routed again from
+# their guides.
+set marked {}
+set drc_report $reports_dir/${input}_drc.rpt
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach source [lrange [split [string trim $line]] 1 end] {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && $net ni $marked} {
+            lappend marked $net
+          }
+        }
+      }
+    }
+  }
+  close $report
+}
+puts "Nets with router markers: [llength $marked]"
+
+if {[llength $changed] > 0 || [llength $marked] > 0} {
+  if {!$repair} {
+    global_route -start_incremental
+  }
+  detailed_placement
+
+  # Nets on a new buffer lose their wires and are routed again.
+  set rerouted 0
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
+  }
+  foreach net $marked {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "Nets routed again: $rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $reports_dir/${stage}_drc.rpt -verbose 1
+  check_antennas -report_file $reports_dir/${stage}_antenna.rpt
+} elseif {$repair} {
+  global_route -end_incremental
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_connect
+write_db $results_dir/$stage.odb
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/$stage.spef
+read_spef $results_dir/$stage.spef
+set summary [open $reports_dir/${stage}_summary.rpt w]
+puts $summary "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+puts $summary "hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
+puts $summary "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $summary "eco_buffers [llength $changed]"
+puts $summary "cells [llength [$block getInsts]]"
+close $summary
+report_checks -path_delay min -group_path_count 1 -fields {slew capacitance fanout} \
+  > $reports_dir/${stage}_paths.rpt
