@@ -1,5 +1,5 @@
 LATE_ROUTE_LIMIT ?= 18000
-LATE_ECO_LIMIT   ?= 5400
+LATE_ECO_LIMIT   ?= 10800
 
 .PHONY: tree cts hold grt route eco clock-report clock-report-test
 
@@ -33,12 +33,14 @@ $(eval $(call late_stage,grt,$(PNR_DIR)/5_1_grt.odb,$(PNR_SCRIPTS)/grt.tcl,\
 	$(PNR_DIR)/4_hold.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SDC_FILES),,3600))
 $(eval $(call late_stage,route,$(PNR_DIR)/5_2_route.odb,$(PNR_SCRIPTS)/route.tcl,\
 	$(PNR_DIR)/5_1_grt.odb $(PNR_SDC_FILES),,$(LATE_ROUTE_LIMIT)))
-$(eval $(call late_stage,eco_fast,$(PNR_DIR)/5_3_eco_fast.odb,$(PNR_SCRIPTS)/eco.tcl,\
+$(eval $(call late_stage,eco_slow,$(PNR_DIR)/5_3_eco_slow.odb,$(PNR_SCRIPTS)/eco.tcl,\
 	$(PNR_DIR)/5_2_route.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SCRIPTS)/corner.tcl $(PNR_SDC_FILES),\
-	CORNER=fast ECO_STAGE=5_3_eco_fast ECO_INPUT=5_2_route,$(LATE_ECO_LIMIT)))
+	CORNER=slow ECO_STAGE=5_3_eco_slow ECO_INPUT=5_2_route ECO_PORTS=1 ECO_SLEW=1 ECO_HOLD_MARGIN=5,\
+	$(LATE_ECO_LIMIT)))
 $(eval $(call late_stage,eco,$(PNR_DIR)/5_3_eco.odb,$(PNR_SCRIPTS)/eco.tcl,\
-	$(PNR_DIR)/5_3_eco_fast.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SCRIPTS)/corner.tcl $(PNR_SDC_FILES),\
-	CORNER=slow ECO_STAGE=5_3_eco ECO_INPUT=5_3_eco_fast,$(LATE_ECO_LIMIT)))
+	$(PNR_DIR)/5_3_eco_slow.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SCRIPTS)/corner.tcl $(PNR_SDC_FILES),\
+	CORNER=fast ECO_STAGE=5_3_eco ECO_INPUT=5_3_eco_slow ECO_PORTS=0 ECO_SLEW=0 ECO_HOLD_MARGIN=0,\
+	$(LATE_ECO_LIMIT)))
 
 # Insertion delay and skew per domain, one corner a session.
 define clock_report

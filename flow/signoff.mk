@@ -1,4 +1,4 @@
-SIGNOFF_OUT ?= build/signoff
+SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_ARGS ?= -j 8
 
 .PHONY: signoff signoff-run signoff-targets

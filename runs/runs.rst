@@ -21,6 +21,10 @@ r05   clock tree and hold at FF        dadec21        −4.7     −4.8       +1
 r05   global route                     dadec21        −19.9    −206.2     (f)    0          n/a   n/a        70,009
 r06   detailed route, stopped          0b30eb4        n/a      n/a        n/a    n/a        1,473 n/a        n/a
 r06   first-pass route, sign-off (g)   0b30eb4 (h)    +5.0     0          −50.7  n/a        (g)   9,020      69,995
+r07   hold at FF, then SS (i)          3bdd453        −4.7     n/a        +10.0  n/a        n/a   n/a        69,717
+r07   global route                     3bdd453        −22.6    −209.8     (f)    0          n/a   n/a        70,345
+r07   detailed route (j)               3bdd453        +19.6    0          (f)    n/a        0     n/a        70,345
+r07   sign-off (k)                     dc3250d        +19.6    0          −0.006 n/a        pass  8,968      70,336
 ===== ================================ ============== ======== ========== ====== ========== ===== ========== ========
 
 (a) The RTL of f3f4435, where ``LANES`` was 2, with the flow scripts of e739479.
@@ -41,5 +45,10 @@ r06   first-pass route, sign-off (g)   0b30eb4 (h)    +5.0     0          −50.
     DRC rule groups failing (signoff/pending). Area is the cells' area without fill.
 (h) With the route stage stopping after its first pass at 14 threads, committed with r06.
 
+(i) Setup from the SS session, hold from the FF one, both on placement parasitics.
+(j) Timing from the route stage's own extraction with both corners loaded.
+(k) Timing by ``signoff``, worst of every mode and corner; DRC is the kit deck's, and
+    routing and LVS pass as well. Area is sign-off's cell area.
+
 Hold is judged only after the clock tree, and DRC only after routing. Cell counts exclude
-the 2,810 tap cells.
+the 2,810 tap cells, and from r07 on the five macros too.

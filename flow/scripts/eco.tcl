@@ -10,6 +10,58 @@ set stage $::env(ECO_STAGE)
 set input $::env(ECO_INPUT)
 read_db $results_dir/$input.odb
 set block [ord::get_db_block]
+
+# Cells in place stay locked, so that only new and resized cells move.
+foreach inst [$block getInsts] {
+  set location([$inst getName]) [$inst getLocation]
+  set master([$inst getName]) [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# OUTPUT BUFFERS
+# Sign-off wants a buffer between each output port and the logic. The scan chains end on
+# flops that drive six scan_out ports straight (r07), so each such port gets a buffer at its pin.
+# The netlist changes here, ahead of the constraints, which the timer would drop.
+set port_buffers {}
+if {$::env(ECO_PORTS)} {
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set core [$block getCoreArea]
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "OUTPUT"} continue
+    set net [$port getNet]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} continue
+    set driver [lindex $drivers 0]
+    if {[string match BUF* [[[$driver getInst] getMaster] getName]] \
+        && [llength [$net getITerms]] == 1} continue
+    set clean [string map {[ _ ] {}} [$port getName]]
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_$clean]
+    set port_net [odb::dbNet_create $block port_${clean}_buffered]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    $port disconnect
+    $port connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend port_buffers [$port getName]
+  }
+  puts "Output port buffers: [llength $port_buffers] ([join $port_buffers { }])"
+}
+
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -26,28 +78,31 @@ report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fano
   > $reports_dir/${stage}_before_paths.rpt
 
 # REPAIR
-foreach inst [$block getInsts] {
-  set location([$inst getName]) [$inst getLocation]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-
-# Only real misses are repaired. With any change the router runs over the whole block again,
-# which took longer than the 7 buffers of a 4 ps margin were worth (r07).
-set repair [expr {[sta::worst_slack_cmd min] < 0}]
+# With any change the router runs over the whole block again (r07), so a session that finds
+# nothing to do leaves the wiring alone. The slow session repairs slew, where 10 pins were up to
+# 17 ps over the limit at sign-off, and hold to a 5 ps margin, since the flow's extraction read
+# +2.4 ps where sign-off's read -0.006 ps (r07).
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set repair_hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
+set repair [expr {$repair_hold || $::env(ECO_SLEW) || [llength $port_buffers] > 0}]
 if {$repair} {
   global_route -start_incremental
-  repair_timing -hold -hold_margin 0 -setup_margin 0
+}
+if {$::env(ECO_SLEW)} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+if {$repair_hold} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 }
 
 set changed {}
 foreach inst [$block getInsts] {
-  if {![info exists location([$inst getName])]} {
+  set name [$inst getName]
+  if {![info exists location($name)] || $master($name) ne [[$inst getMaster] getName]} {
     lappend changed $inst
   }
 }
-puts "ECO buffers: [llength $changed]"
+puts "ECO cells, new or resized: [llength $changed]"
 
 # The router stops after a fixed number of passes and may leave a few markers, all against the
 # supply straps so far (r07). The signal nets named in its last report are routed again from
@@ -76,9 +131,14 @@ if {[llength $changed] > 0 || [llength $marked] > 0} {
   if {!$repair} {
     global_route -start_incremental
   }
+  foreach inst $changed {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   detailed_placement
 
-  # Nets on a new buffer lose their wires and are routed again.
+  # Nets on a new or resized cell lose their wires and are routed again.
   set rerouted 0
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -122,7 +182,7 @@ set summary [open $reports_dir/${stage}_summary.rpt w]
 puts $summary "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 puts $summary "hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
 puts $summary "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
-puts $summary "eco_buffers [llength $changed]"
+puts $summary "eco_cells [llength $changed]"
 puts $summary "cells [llength [$block getInsts]]"
 close $summary
 report_checks -path_delay min -group_path_count 1 -fields {slew capacitance fanout} \

@@ -235,7 +235,7 @@ foreach region [$block getRegions] {
   set intruders 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] eq "NONE"} continue
-    if {[string match TAPCELL* [[$inst getMaster] getName]]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     foreach area $region_boxes {
       lassign $area x0 y0 x1 y1
@@ -277,14 +277,27 @@ set max_layer [$tech findRoutingLayer [$block getMaxRoutingLayer]]
 set min_layer [$tech findRoutingLayer [$block getMinRoutingLayer]]
 fact max_routing_layer [quoted [expr {$max_layer eq "NULL" ? "" : [$max_layer getName]}]]
 fact min_routing_layer [quoted [expr {$min_layer eq "NULL" ? "" : [$min_layer getName]}]]
+# Each path, junction and via of a routed net is read from its wire, and counted when it lies
+# on a layer above the top routing layer or reaches one.
 set high_wires 0
+set decoder [odb::dbWireDecoder]
+set layer_ops [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+  $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > [$block getMaxRoutingLayer]} {
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer ""
+    if {$op in $layer_ops} {
+      set layer [$decoder getLayer]
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$op == $::odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    }
+    if {$layer ne "" && [$layer getRoutingLevel] > [$block getMaxRoutingLayer]} {
       incr high_wires
     }
   }
@@ -360,14 +373,21 @@ foreach inst [$block getInsts] {
 fact clock_gates $gates
 fact clock_gates_off_scan_en [name_list $gates_off_scan_en]
 
-# A first synchronizer stage takes an asynchronous pin straight on D.
+# A first synchronizer stage takes an asynchronous pin on D, straight or through the port
+# buffer and hold buffers.
 set first_stages {}
 foreach port $async_ports {
-  set net [[$block findBTerm $port] getNet]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} {
-      lappend first_stages [string map {\\ ""} [[$iterm getInst] getName]]
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && [[$inst getMaster] isSequential]} {
+        lappend first_stages [string map {\\ ""} [$inst getName]]
+      } elseif {[string match BUF* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
     }
   }
 }

@@ -8,43 +8,46 @@ into one composite stream for the DAC at 531.25 Msps. A block LMS engine compare
 reference samples with the observation receiver's feedback and corrects the equalizer taps.
 The block has five fakeram macros, an AXI4-Lite register interface and full scan.
 
-![routed layout](runs/r06_route.png)
+![routed layout](runs/r07_route.png)
 
-The block is **not signed off**. It has been taken once through the whole flow to a dirty
-GDS (the detailed route stops after its first pass), and `signoff` has judged every check
-in both modes. What failed is listed in signoff/pending with its figures.
+The block is **not signed off**. It has been routed clean and taken to GDS (r07), and a whole
+`signoff` run in both modes passed every check but two: hold misses by 0.006 ps at one endpoint
+at SS, and 10 pins are up to 17 ps over the slew limit with 6 scan outputs unbuffered. Both are
+listed in signoff/pending with their figures, and the ECO stage that repairs them has not yet
+been run to a result.
 
 ## Targets and results
 
-Figures come from the runs in runs/runs.rst. The placement, clock tree, routing and sign-off
-figures are from runs r05 and r06, with the flow of 0b30eb4 and the first-pass route stage
-committed with r06 (sign-off figures in runs/signoff.csv); the bench, coverage and mutant figures are
-from the RTL frozen at bc36e16, which is that of main. `LANES` = 1.
+Figures come from the runs in runs/runs.rst. The layout and sign-off figures are from run r07,
+made by the flow of dc3250d (sign-off figures in runs/signoff.csv, from one whole run). The
+bench, coverage and mutant figures are from the RTL frozen at bc36e16, which is that of main.
+`LANES` = 1.
 
 The design is flat, so the timing that `signoff` reports is the flat timing of the whole
 block.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 °C, OCV 5%, extracted | 941.176 ps | setup +5.0 ps at SS, both modes, every corner | signoff, r06 |
-| hold | 0 ps, 8 ps uncertainty | missed: func −32.8 ps (1 endpoint at SS, 6 at FF), shift −50.7 ps (3 at SS, 8 at FF) | signoff, r06 |
-| cells | about 50,000 placed (`LANES` 1 to 3) | 69,995 after routing, taps and fill aside (62,649 synthesised) | r06 final, signoff size |
-| utilization at start | 50% | 49.6%; 48.3% of the free core after routing, fill aside | r02, r06 final |
+| core clock, SS 0.63 V 100 °C, OCV 5%, extracted | 941.176 ps | setup +19.6 ps at SS, both modes, every corner | signoff, r07 |
+| hold | 0 ps, 8 ps uncertainty | missed by 0.006 ps at 1 endpoint at SS in both modes (`scan_in[2]`); met at TT and FF | signoff, r07 |
+| slew, capacitance, port buffers | Liberty's limits, a buffer at each port | missed: 10 pins up to 0.3372 ns against 0.32 ns at SS, 6 `scan_out` ports without a buffer | signoff, r07 |
+| cells | about 50,000 placed (`LANES` 1 to 3) | 70,336 after routing, taps, fill and macros aside (62,649 synthesised) | r07 final, signoff size |
+| utilization at start | 50% | 49.6%; 48.4% of the free core after routing, fill aside | r02, r07 final |
 | outline | 1.6:1 east-west | 200.88 × 125.82 µm (1.60:1) | r02 placement |
 | update of all taps | 16,500 cycles | 8,226 (8 taps) | bench workload |
 | composite interval | 2 cycles | 2 | bench workload |
 | equalizer latency | 28 cycles | 21 (RTL assertion) | bench, all runs |
 | coverage, lines / branches | 90% | 99.7% / 99.5% | signoff coverage |
 | mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | signoff mutants |
-| SLVT share | at most 28% of cells | 0% of 69,995 | `check_vt_share.py`, r06 final |
-| pins by edge, macro orientation, fence, routing layers, chains | the plan's floorplan | all items pass | floorplan check, r05 placement |
+| SLVT share | at most 28% of cells | 0% of 70,336 | `check_vt_share.py`, r07 final |
+| pins by edge, macro orientation, fence, routing layers, chains | the plan's floorplan | 113 of 113 items pass on the final database | floorplan check, r07 final |
 | register file | report area, slack per read port, overflow | see r02 and the register file report | r02 placement |
-| insertion delay, SS, extracted | 350 ps (`clk`), 420 ps (`axi_clk`) | 345.0 and 321.8 ps | clock report, r06 |
-| skew, SS and FF, extracted | 80 ps per domain | `clk` 74.3 and 50.2 ps, `axi_clk` 15.5 and 9.3 ps | clock report, r06 |
-| scan shift, eight chains | every chain shifts | 8 of 8 pass on the final netlist | `make scan-sim`, r06 |
-| DRC, LVS, routing | clean | missed: first-pass route, 710 shorts, 11 of 14 DRC rule groups fail | signoff, r06 |
-| IR drop, power | 3% per rail | 1.36% (9.5 mV) static drop at 49.5 mW on the workload (fakeram power as stated, so an estimate) | signoff, r06 after the rename |
-| equivalence, gate-level simulation | final netlist equals RTL | pass (equiv, rtl, structure, crossings, gatesim) after the net rename | signoff, r06 |
+| insertion delay, SS, extracted | 350 ps (`clk`), 420 ps (`axi_clk`) | 345.5 and 319.1 ps | clock report, r07 |
+| skew, SS and FF, extracted | 80 ps per domain | `clk` 75.9 and 48.7 ps, `axi_clk` 15.5 and 9.0 ps | clock report, r07 |
+| scan shift, eight chains | every chain shifts | 8 of 8 pass on the final netlist | `make scan-sim`, r07 |
+| routing, DRC, LVS | clean | router 0 violations; signoff routing, DRC (kit deck) and LVS pass | signoff, r07 |
+| IR drop, power | 3% per rail | pass at 49.5 mW on the workload (fakeram power as stated, so an estimate) | signoff, r07 |
+| equivalence, gate-level simulation | final netlist equals RTL | pass (equiv, rtl, structure, crossings, gatesim) | signoff, r07 |
 
 ## Status
 
@@ -61,25 +64,25 @@ Closed:
 - Scan: eight chains on the layout netlist pass the project's shift simulation (`make
   scan-sim`), which fails on four kinds of broken netlist (`make scan-sim-test`).
 - Clock trees: the project's clock report passes insertion delay and skew in both domains
-  at SS and FF on the placement estimate (r05).
+  at SS and FF on the extracted layout (r07).
+- Routing: the detailed route ends with 0 violations (r07, 1 h 42 min at 14 threads), and
+  signoff's routing, DRC and LVS checks pass on its GDS.
+- Hand-off views built by `make views` from the clean layout: GDS, LEF, Liberty at SS and
+  FF (one corner a session), netlist, SPEF and the SDC of each mode.
 - RTL freeze (below), and coverage in CI.
-- CI: `.ci/run` runs `make ci`, which passed from a clean checkout in 29 minutes at
-  0b30eb4.
+- CI: `.ci/run` runs `make ci`, which passed from a clean checkout in 27 minutes at
+  c1b7a0b.
 
 Open:
 
-- Sign-off: every item in signoff/pending. The main one is a detailed route that ends
-  (r06: 1,473 violations left after three passes and 2 hours). The final netlist had joined
-  the AXI gate's net, which kept the name `s_axi_aclk`, to the port. After `make final`
-  renamed it, equiv, rtl, structure, crossings, gatesim, power and IR passed on the new
-  database.
-- Hold ECO for the 1 to 8 endpoints per corner that miss (a scan input and the reset
-  synchronizer's first stage), buffers on 44 input ports, and 61 slew misses at SS.
-- `make signoff` exists but has not been run from a clean checkout. This session's sign-off
-  was run as five `signoff run --only` groups side by side (timing, layout, decks, logic,
-  function with project), which together cover every check in both modes.
-- Detailed routing at full length, fill and GDS without DRC markers, and hand-off views from
-  a clean layout (`make views` builds them from the dirty one).
+- Sign-off: the two items in signoff/pending, hold at one endpoint at SS (−0.006 ps) and the
+  electrical check (10 slew misses, 6 `scan_out` ports without a buffer). The ECO stage
+  (`make eco`) repairs both on the routed database with buffers and a reroute, and its run
+  had not ended when these figures were taken.
+- `make signoff` has not been run from a clean checkout. This session's sign-off was one
+  whole `signoff run` with `--record` on the r07 layout, with the project's own scripts
+  (floorplan check, clock report, SLVT share, scan shift and its negative cases, four-state
+  run) run beside it.
 
 ## RTL freeze
 
@@ -127,10 +130,11 @@ The layout flow, outside CI, runs in stages:
 | target | stage | time on 8 threads |
 |---|---|---|
 | `make repair` | synthesis, floorplan, macros, pins, fence, power grid, scan, placement, setup repair | 30 min |
-| `make tree cts hold` | clock tree, its hookup and repair, hold at FF alone, clock report | 15 min |
-| `make grt` | global route with repair | 10 min |
-| `make route` | detailed route, extraction, routed clock report | 25 min (first pass, 14 threads) |
-| `make final gds views` | fill, final database, GDS and hand-off views | 10 min |
+| `make tree cts hold` | clock tree, its hookup and repair, port buffers, hold at FF then SS alone, clock report | 20 min |
+| `make grt` | global route with slew, setup and hold repair | 12 min |
+| `make route` | detailed route to the end, antennas, extraction | 1 h 48 min (14 threads) |
+| `make eco` | hold, slew and port buffer repair on the routed database, one corner a session; routed clock report | 5 min with nothing to repair, a whole reroute otherwise |
+| `make final gds views` | fill, final database, GDS and hand-off views | 6 min |
 | `make signoff` | everything above, then the project's own checks and `signoff run` | |
 
 `make signoff` runs the GDS and views, the targets that the command does not measure
