@@ -1,6 +1,13 @@
 LATE_ROUTE_LIMIT ?= 18000
 LATE_ECO_LIMIT   ?= 10800
 
+# With ECO_REPAIR = 1 the slow session also buffers the output ports, repairs slew and takes
+# hold to a 5 ps margin. Its buffers cost a reroute of the whole block, which had not ended
+# within a working session (r08), so the default repairs only real hold misses at each corner,
+# and an ECO_REPAIR change alone rebuilds nothing.
+ECO_REPAIR       ?= 0
+ECO_SLOW_MARGIN  := $(if $(filter 1,$(ECO_REPAIR)),5,0)
+
 .PHONY: tree cts hold grt route eco clock-report clock-report-test
 
 # STAGES
@@ -35,11 +42,11 @@ $(eval $(call late_stage,route,$(PNR_DIR)/5_2_route.odb,$(PNR_SCRIPTS)/route.tcl
 	$(PNR_DIR)/5_1_grt.odb $(PNR_SDC_FILES),,$(LATE_ROUTE_LIMIT)))
 $(eval $(call late_stage,eco_slow,$(PNR_DIR)/5_3_eco_slow.odb,$(PNR_SCRIPTS)/eco.tcl,\
 	$(PNR_DIR)/5_2_route.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SCRIPTS)/corner.tcl $(PNR_SDC_FILES),\
-	CORNER=slow ECO_STAGE=5_3_eco_slow ECO_INPUT=5_2_route ECO_PORTS=1 ECO_SLEW=1 ECO_HOLD_MARGIN=5,\
+	CORNER=slow ECO_STAGE=5_3_eco_slow ECO_LOG=eco_slow ECO_INPUT=5_2_route ECO_PORTS=$(ECO_REPAIR) ECO_SLEW=$(ECO_REPAIR) ECO_HOLD_MARGIN=$(ECO_SLOW_MARGIN),\
 	$(LATE_ECO_LIMIT)))
 $(eval $(call late_stage,eco,$(PNR_DIR)/5_3_eco.odb,$(PNR_SCRIPTS)/eco.tcl,\
 	$(PNR_DIR)/5_3_eco_slow.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SCRIPTS)/corner.tcl $(PNR_SDC_FILES),\
-	CORNER=fast ECO_STAGE=5_3_eco ECO_INPUT=5_3_eco_slow ECO_PORTS=0 ECO_SLEW=0 ECO_HOLD_MARGIN=0,\
+	CORNER=fast ECO_STAGE=5_3_eco ECO_LOG=eco ECO_INPUT=5_3_eco_slow ECO_PORTS=0 ECO_SLEW=0 ECO_HOLD_MARGIN=0,\
 	$(LATE_ECO_LIMIT)))
 
 # Insertion delay and skew per domain, one corner a session.

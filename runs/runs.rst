@@ -25,6 +25,7 @@ r07   hold at FF, then SS (i)          3bdd453        −4.7     n/a        +10.
 r07   global route                     3bdd453        −22.6    −209.8     (f)    0          n/a   n/a        70,345
 r07   detailed route (j)               3bdd453        +19.6    0          (f)    n/a        0     n/a        70,345
 r07   sign-off (k)                     dc3250d        +19.6    0          −0.006 n/a        pass  8,968      70,336
+r08   ECO reroute, stopped (l)         see (l)        n/a      n/a        n/a    n/a        994   n/a        n/a
 ===== ================================ ============== ======== ========== ====== ========== ===== ========== ========
 
 (a) The RTL of f3f4435, where ``LANES`` was 2, with the flow scripts of e739479.
@@ -49,6 +50,9 @@ r07   sign-off (k)                     dc3250d        +19.6    0          −0.0
 (j) Timing from the route stage's own extraction with both corners loaded.
 (k) Timing by ``signoff``, worst of every mode and corner; DRC is the kit deck's, and
     routing and LVS pass as well. Area is sign-off's cell area.
+(l) ``make eco ECO_REPAIR=1`` on r07's route with the ECO stage of the commit after 2135478,
+    stopped in the router's second pass. The DRC figure is the router's count after its
+    first pass.
 
 Hold is judged only after the clock tree, and DRC only after routing. Cell counts exclude
 the 2,810 tap cells, and from r07 on the five macros too.

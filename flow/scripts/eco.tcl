@@ -21,9 +21,10 @@ foreach inst [$block getInsts] {
 }
 
 # OUTPUT BUFFERS
-# Sign-off wants a buffer between each output port and the logic. The scan chains end on
-# flops that drive six scan_out ports straight (r07), so each such port gets a buffer at its pin.
-# The netlist changes here, ahead of the constraints, which the timer would drop.
+# Sign-off wants a buffer between each output port and the logic, and found six scan_out ports
+# sharing a flop's net with other loads (r07). Every output that is not driven by a buffer alone
+# gets one at its pin. The netlist changes here, ahead of the constraints, which the timer
+# would drop.
 set port_buffers {}
 if {$::env(ECO_PORTS)} {
   set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -79,9 +80,9 @@ report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fano
 
 # REPAIR
 # With any change the router runs over the whole block again (r07), so a session that finds
-# nothing to do leaves the wiring alone. The slow session repairs slew, where 10 pins were up to
-# 17 ps over the limit at sign-off, and hold to a 5 ps margin, since the flow's extraction read
-# +2.4 ps where sign-off's read -0.006 ps (r07).
+# nothing to do leaves the wiring alone. The slow session can also repair slew (ECO_SLEW), where
+# 10 pins were up to 17 ps over the limit at sign-off, and hold to a margin, since the flow's
+# extraction read +2.4 ps where sign-off's read -0.006 ps (r07).
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set repair_hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
 set repair [expr {$repair_hold || $::env(ECO_SLEW) || [llength $port_buffers] > 0}]
@@ -104,9 +105,8 @@ foreach inst [$block getInsts] {
 }
 puts "ECO cells, new or resized: [llength $changed]"
 
-# The router stops after a fixed number of passes and may leave a few markers, all against the
-# supply straps so far (r07). The signal nets named in its last report are routed again from
-# their guides.
+# The router stops after a fixed number of passes and may leave markers. The signal nets named
+# in its last report are routed again from their guides.
 set marked {}
 set drc_report $reports_dir/${input}_drc.rpt
 if {[file exists $drc_report]} {
@@ -136,6 +136,11 @@ if {[llength $changed] > 0 || [llength $marked] > 0} {
       $inst setPlacementStatus PLACED
     }
   }
+  # New and resized cells keep one site clear on each side, so that they take no pin access
+  # from the locked cells beside them.
+  foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
+  }
   detailed_placement
 
   # Nets on a new or resized cell lose their wires and are routed again.
@@ -160,7 +165,30 @@ if {[llength $changed] > 0 || [llength $marked] > 0} {
   }
   puts "Nets routed again: $rerouted"
   global_route -end_incremental
-  detailed_route -output_drc $reports_dir/${stage}_drc.rpt -verbose 1
+  # The router can stop on a pin without an access point (DRT-1231) on a net that was not
+  # touched. Its database is then as before, so the net named in the log loses its wires too
+  # and the router is run again, up to three times.
+  set log_file $results_dir/logs/$::env(ECO_LOG).log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports_dir/${stage}_drc.rpt -verbose 1} message]} {
+      break
+    }
+    set log [open $log_file]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {$attempt == 3 || [llength $pins] == 0} {
+      error "detailed route failed: $message"
+    }
+    set pin_name [lindex $pins end]
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    puts "Routing again without the wires of [$net getName] ($pin_name)"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   check_antennas -report_file $reports_dir/${stage}_antenna.rpt
 } elseif {$repair} {
   global_route -end_incremental

@@ -13,8 +13,8 @@ The block has five fakeram macros, an AXI4-Lite register interface and full scan
 The block is **not signed off**. It has been routed clean and taken to GDS (r07), and a whole
 `signoff` run in both modes passed every check but two: hold misses by 0.006 ps at one endpoint
 at SS, and 10 pins are up to 17 ps over the slew limit with 6 scan outputs unbuffered. Both are
-listed in signoff/pending with their figures, and the ECO stage that repairs them has not yet
-been run to a result.
+listed in signoff/pending with their figures. The ECO that repairs them was stopped in its
+reroute (r08).
 
 ## Targets and results
 
@@ -76,9 +76,10 @@ Closed:
 Open:
 
 - Sign-off: the two items in signoff/pending, hold at one endpoint at SS (−0.006 ps) and the
-  electrical check (10 slew misses, 6 `scan_out` ports without a buffer). The ECO stage
-  (`make eco`) repairs both on the routed database with buffers and a reroute, and its run
-  had not ended when these figures were taken.
+  electrical check (10 slew misses, 6 `scan_out` ports without a buffer). `make eco
+  ECO_REPAIR=1` repairs both on the routed database with buffers, but the router then takes
+  up the whole block again, and that run was stopped in its second pass (r08). The default,
+  `ECO_REPAIR = 0`, repairs only real hold misses and reproduces r07.
 - `make signoff` has not been run from a clean checkout. This session's sign-off was one
   whole `signoff run` with `--record` on the r07 layout, with the project's own scripts
   (floorplan check, clock report, SLVT share, scan shift and its negative cases, four-state
@@ -133,7 +134,7 @@ The layout flow, outside CI, runs in stages:
 | `make tree cts hold` | clock tree, its hookup and repair, port buffers, hold at FF then SS alone, clock report | 20 min |
 | `make grt` | global route with slew, setup and hold repair | 12 min |
 | `make route` | detailed route to the end, antennas, extraction | 1 h 48 min (14 threads) |
-| `make eco` | hold, slew and port buffer repair on the routed database, one corner a session; routed clock report | 5 min with nothing to repair, a whole reroute otherwise |
+| `make eco` | hold repair on the routed database, one corner a session (with `ECO_REPAIR=1` also slew and output buffers); routed clock report | 5 min with nothing to repair, a whole reroute otherwise |
 | `make final gds views` | fill, final database, GDS and hand-off views | 6 min |
 | `make signoff` | everything above, then the project's own checks and `signoff run` | |
 
