@@ -4,7 +4,7 @@ ECO on the routed database, not finished
 This run tries to close the last sign-off misses of r07 on its routed database: hold by
 0.006 ps at ``u_axil.refused_count[1]_reg/SI`` at SS, 10 slew misses and 6 ``scan_out`` ports
 without a buffer. The script is ``flow/scripts/eco.tcl``, run as ``make eco ECO_REPAIR=1``.
-It had not ended when the session closed, so the committed flow keeps ``ECO_REPAIR = 0``,
+It was stopped before it ended, so the committed flow keeps ``ECO_REPAIR = 0``,
 which repairs only real hold misses and leaves r07's layout as it is.
 
 What the slow session did
@@ -36,8 +36,9 @@ try       change                                                 pass 0     resu
 
 The stage now catches DRT-1231, reads the pin from its own log, removes that net's wires and
 runs the router again, up to three times. The third try passed pin access and ended its
-first pass with 994 violations, against 14,376 for the first pass of the full route, and
-was in its second pass when the session ended.
+first pass with 994 violations, against 14,376 for the first pass of the full route. It was
+stopped 19 minutes into its second pass, at 740 violations with 90% of that pass done, to
+leave the machine to the CI check before the session's end.
 
 Diagnosis
 ---------
