@@ -70,8 +70,8 @@ Closed:
 - Hand-off views built by `make views` from the clean layout: GDS, LEF, Liberty at SS and
   FF (one corner a session), netlist, SPEF and the SDC of each mode.
 - RTL freeze (below), and coverage in CI.
-- CI: `.ci/run` runs `make ci`, which passed from a clean checkout in 27 minutes at
-  c1b7a0b.
+- CI: `.ci/run` runs `make ci`, which passed from a clean checkout with an empty HOME in
+  27 minutes at 1142ffe.
 
 Open:
 
