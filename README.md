@@ -45,7 +45,7 @@ block.
 | insertion delay, SS, extracted | 350 ps (`clk`), 420 ps (`axi_clk`) | 345.5 and 319.1 ps | clock report, r07 |
 | skew, SS and FF, extracted | 80 ps per domain | `clk` 75.9 and 48.7 ps, `axi_clk` 15.5 and 9.0 ps | clock report, r07 |
 | scan shift, eight chains | every chain shifts | 8 of 8 pass on the final netlist | `make scan-sim`, r07 |
-| routing, DRC, LVS | clean | router 0 violations; signoff routing, DRC (kit deck) and LVS pass | signoff, r07 |
+| routing, DRC, LVS | clean | router 0 violations; signoff routing, DRC (kit deck) and LVS find no error | signoff, r07 |
 | IR drop, power | 3% per rail | pass at 49.5 mW on the workload (fakeram power as stated, so an estimate) | signoff, r07 |
 | equivalence, gate-level simulation | final netlist equals RTL | pass (equiv, rtl, structure, crossings, gatesim) | signoff, r07 |
 
@@ -66,7 +66,8 @@ Closed:
 - Clock trees: the project's clock report passes insertion delay and skew in both domains
   at SS and FF on the extracted layout (r07).
 - Routing: the detailed route ends with 0 violations (r07, 1 h 42 min at 14 threads), and
-  signoff's routing, DRC and LVS checks pass on its GDS.
+  signoff's routing, DRC and LVS checks find no error in its GDS (each failed only on its
+  stale pending row, which was then removed).
 - Hand-off views built by `make views` from the clean layout: GDS, LEF, Liberty at SS and
   FF (one corner a session), netlist, SPEF and the SDC of each mode.
 - RTL freeze (below), and coverage in CI.
