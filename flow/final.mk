@@ -6,6 +6,7 @@ GDS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
 FINAL_TECH_LEF := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
 FINAL_LEFS     := $(FINAL_TECH_LEF) $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram7_128x64.lef
 FINAL_LYT      := $(ASAP7_DIR)/KLayout/asap7.lyt
 FINAL_OUTPUTS  := $(addprefix $(PNR_DIR)/6_final.,odb def v sdc)
@@ -18,17 +19,18 @@ VIEWS          := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef _ss.lib _ff.lib _
 VIEWS_SDC      := $(PNR_DIR)/6_model.sdc
 VIEWS_CLEAN    := rm -rf $(VIEWS_DIR) $(VIEWS_DIR).part $(VIEWS_SDC)
 
-# Only the LVT cells are in the libraries that setup.tcl reads. The fakerams have no layout in
-# the kit and stay empty cells, as in the stock flow.
-GDS_LIBRARIES := $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+# LVT is the flow's flavour; the clock balance after routing adds a few RVT and SLVT clock cells.
+# The fakerams have no layout in the kit and stay empty cells, as in the stock flow.
+GDS_LIBRARIES := $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(ASAP7_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS_ARGS = --top $(DESIGN) --via-lef $(FINAL_TECH_LEF) --allow-empty 'fakeram.*'
 
 .PHONY: final gds views views-check final-check-test gds-check-test views-sdc-test views-check-test
 
 # FINAL
-$(PNR_STAMPS)/final.sha: $(PNR_DIR)/5_3_eco.odb $(PNR_SDC_FILES) FORCE
+$(PNR_STAMPS)/final.sha: $(PNR_DIR)/5_4_balance.odb $(PNR_SDC_FILES) FORCE
 	flow/scripts/stamp.sh $@ $(PNR_SCRIPTS)/final.tcl $(PNR_SCRIPTS)/final_checks.tcl \
-		$(PNR_DIR)/5_3_eco.odb $(PNR_SDC_FILES) \
+		$(PNR_SCRIPTS)/flavors.tcl $(PNR_DIR)/5_4_balance.odb $(PNR_SDC_FILES) \
 		$(PNR_SETUP)
 
 $(FINAL_OUTPUTS) $(FINAL_REPORTS) &: $(PNR_STAMPS)/final.sha
@@ -64,6 +66,7 @@ views_check_args = --design $(DESIGN) --netlist $(1)/$(DESIGN).v --lef $(1)/$(DE
 $(PNR_STAMPS)/views.sha: $(FINAL_OUTPUTS) $(FINAL_GDS) $(PNR_SDC_FILES) $(SHIFT_SDC) FORCE
 	flow/scripts/stamp.sh $@ $(PNR_SCRIPTS)/views.tcl $(PNR_SCRIPTS)/views_sdc.py \
 		$(PNR_SCRIPTS)/shift_sdc.tcl $(PNR_SCRIPTS)/check_views.py $(PNR_SCRIPTS)/check_floorplan.py \
+		$(PNR_SCRIPTS)/flavors.tcl \
 		$(FINAL_OUTPUTS) $(FINAL_GDS) \
 		$(PNR_SDC_FILES) $(SHIFT_SDC) $(PNR_SETUP)
 

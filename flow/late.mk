@@ -13,7 +13,7 @@ ECO_SLOW_MARGIN  := $(if $(filter 1,$(ECO_REPAIR)),5,0)
 ECO_SPEF_SLOW    ?=
 ECO_SPEF_FAST    ?=
 
-.PHONY: tree cts hold grt route eco eco-wires clock-report clock-report-test
+.PHONY: tree cts hold grt route eco balance eco-wires clock-report clock-report-test
 
 # STAGES
 # As in the placement stages: name, output, script, inputs, and a time limit in seconds. A stage
@@ -53,26 +53,32 @@ $(eval $(call late_stage,eco,$(PNR_DIR)/5_3_eco.odb,$(PNR_SCRIPTS)/eco.tcl,\
 	$(PNR_DIR)/5_3_eco_slow.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SCRIPTS)/corner.tcl $(PNR_SDC_FILES) $(ECO_SPEF_FAST),\
 	CORNER=fast ECO_STAGE=5_3_eco ECO_LOG=eco ECO_INPUT=5_3_eco_slow ECO_PORTS=0 ECO_SLEW=0 ECO_HOLD_MARGIN=0 ECO_SPEF=$(ECO_SPEF_FAST),\
 	$(LATE_ECO_LIMIT)))
+# Threshold flavours of clock cells on the routed database, at SS, from the ECO stage's
+# extraction (clock_balance.tcl). No wire moves.
+$(eval $(call late_stage,balance,$(PNR_DIR)/5_4_balance.odb,$(PNR_SCRIPTS)/clock_balance.tcl,\
+	$(PNR_DIR)/5_3_eco.odb $(PNR_SCRIPTS)/corner.tcl $(PNR_SCRIPTS)/flavors.tcl $(PNR_SDC_FILES),\
+	CORNER=slow,1800))
 
 # Insertion delay and skew per domain, one corner a session.
 define clock_report
 $(eval $(call late_stage,$(1)_clock_$(3),$(PNR_REPORTS)/$(2)_clock_$(3).rpt,$(PNR_SCRIPTS)/clock_report.tcl,\
-	$(PNR_DIR)/$(2).odb $(PNR_SCRIPTS)/corner.tcl $(PNR_SDC_FILES),\
+	$(PNR_DIR)/$(2).odb $(PNR_SCRIPTS)/corner.tcl $(PNR_SCRIPTS)/flavors.tcl $(PNR_SDC_FILES),\
 	CORNER=$(3) CLOCK_DB=$(PNR_DIR)/$(2).odb CLOCK_PARASITICS=$(4) CLOCK_REPORT=$(PNR_REPORTS)/$(2)_clock_$(3).rpt,1800))
 endef
 $(eval $(call clock_report,cts,4_hold,slow,placement))
 $(eval $(call clock_report,cts,4_hold,fast,placement))
-$(eval $(call clock_report,route,5_3_eco,slow,extracted))
-$(eval $(call clock_report,route,5_3_eco,fast,extracted))
+$(eval $(call clock_report,route,5_4_balance,slow,extracted))
+$(eval $(call clock_report,route,5_4_balance,fast,extracted))
 CLOCK_REPORTS_CTS = $(PNR_REPORTS)/4_hold_clock_slow.rpt $(PNR_REPORTS)/4_hold_clock_fast.rpt
-CLOCK_REPORTS_ROUTE = $(PNR_REPORTS)/5_3_eco_clock_slow.rpt $(PNR_REPORTS)/5_3_eco_clock_fast.rpt
+CLOCK_REPORTS_ROUTE = $(PNR_REPORTS)/5_4_balance_clock_slow.rpt $(PNR_REPORTS)/5_4_balance_clock_fast.rpt
 
 tree: $(PNR_DIR)/4_1_tree.odb
 cts: $(PNR_DIR)/4_cts.odb
 hold: $(PNR_DIR)/4_hold.odb $(CLOCK_REPORTS_CTS)
 grt: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_2_route.odb
-eco: $(PNR_DIR)/5_3_eco.odb $(CLOCK_REPORTS_ROUTE)
+eco: $(PNR_DIR)/5_3_eco.odb
+balance: $(PNR_DIR)/5_4_balance.odb $(CLOCK_REPORTS_ROUTE)
 clock-report: $(CLOCK_REPORTS_CTS)
 
 # Nets whose wires differ between two databases, to show what an ECO's router took up.

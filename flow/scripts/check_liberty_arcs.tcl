@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] corner.tcl]
+source [file join [file dirname [info script]] flavors.tcl]
+read_other_flavors [list [list "" $corner_tag]]
 
 # An arc of the model may differ from the block's own timing by 10 ps, about 1% of the clk
 # period. Both come from the same timer, SPEF and constraints, so a setup arc agrees to rounding.

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] corner.tcl]
+source [file join [file dirname [info script]] flavors.tcl]
+read_other_flavors [list [list "" $corner_tag]]
 
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1

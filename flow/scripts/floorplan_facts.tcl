@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] flavors.tcl]
+read_other_flavors {{slow SS} {fast FF}}
 
 set odb_file $results_dir/3_place.odb
 if {[info exists ::env(FACTS_ODB)]} {

@@ -1,6 +1,8 @@
 # The report is timed at SS alone, as sign-off times each corner in a session of its own.
 set ::env(CORNER) slow
 source [file join [file dirname [info script]] corner.tcl]
+source [file join [file dirname [info script]] flavors.tcl]
+read_other_flavors [list [list "" $corner_tag]]
 
 # INPUTS
 # Without RF_ODB the report reads the placed database with the placement estimate. The final

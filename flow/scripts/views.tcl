@@ -24,6 +24,8 @@ foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_LVT_${tag}_nldm_2*.lib*]] {
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeram7_128x64.lib
+source [file join [file dirname [info script]] flavors.tcl]
+read_other_flavors [list [list "" $tag]]
 
 read_db $results_dir/6_final.odb
 

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] corner.tcl]
+source [file join [file dirname [info script]] flavors.tcl]
+read_other_flavors [list [list "" $corner_tag]]
 
 # WORST PATHS ON SIGN-OFF'S PARASITICS
 # The final database is timed with the SPEF that sign-off extracted at this corner, one corner

@@ -31,11 +31,18 @@ cycles=$(wc -l < "$build/pattern.hex")
 
 # CELL MODELS
 # Standard cells come from the kit's Liberty. read_liberty leaves out the clock gate, which
-# has a model here, and the macros use the behavioural models of the testbench. ABC maps each
-# cell's function to a few gates, which simulates about twice as fast as the Liberty's terms.
-cells=$(grep -E '_ASAP7_75t_' "$build/masters.txt" | grep -v '^ICGx1_ASAP7_75t_L$' | tr '\n' ' ')
-others=$(grep -v -E '_ASAP7_75t_|^ICGx1_ASAP7_75t_L$|^fakeram_256x64$|^fakeram7_128x64$' "$build/masters.txt" | tr '\n' ' ')
+# has a model here (one for each threshold flavour in the netlist, renamed from the LVT one),
+# and the macros use the behavioural models of the testbench. ABC maps each cell's function to
+# a few gates, which simulates about twice as fast as the Liberty's terms.
+gate_pattern='^ICGx1_ASAP7_75t_(L|R|SL)$'
+cells=$(grep -E '_ASAP7_75t_' "$build/masters.txt" | grep -v -E "$gate_pattern" | tr '\n' ' ')
+others=$(grep -v -E '_ASAP7_75t_|^fakeram_256x64$|^fakeram7_128x64$' "$build/masters.txt" | tr '\n' ' ')
 [ -z "$others" ] || fail "no model for $others"
+cp tests/scan/ICGx1_ASAP7_75t_L.v "$build/gates.v" || fail "cannot copy the clock gate model"
+for gate in $(grep -E "$gate_pattern" "$build/masters.txt" | grep -v '_L$'); do
+  sed "s/ICGx1_ASAP7_75t_L/$gate/" tests/scan/ICGx1_ASAP7_75t_L.v >> "$build/gates.v" \
+    || fail "cannot write the model of $gate"
+done
 libraries=""
 for suffix in L R SL; do
   grep -q "_ASAP7_75t_${suffix}\$" "$build/masters.txt" || continue
@@ -55,7 +62,7 @@ built=$(grep -c '^module ' "$build/cells.v")
 [ "$built" -eq "$wanted" ] || fail "$built cell models built for $wanted cells used, see $build/cells.log"
 
 # SIMULATION
-iverilog -g2012 -o "$build/scan.vvp" -s scan_tb "$build/cells.v" tests/scan/ICGx1_ASAP7_75t_L.v \
+iverilog -g2012 -o "$build/scan.vvp" -s scan_tb "$build/cells.v" "$build/gates.v" \
     tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv "$netlist" tests/scan/scan_tb.sv \
     > "$build/compile.log" 2>&1 \
   || fail "iverilog could not compile, see $build/compile.log"
