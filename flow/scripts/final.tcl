@@ -74,10 +74,14 @@ set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 
 # FILLER CELLS
 # Decaps go first, widest to narrowest, and the plain fillers close what is left. Signal
-# routing starts at M2, and the decaps' M1 lies 40 nm or more inside their outline.
+# routing starts at M2, and the decaps' M1 lies 40 nm or more inside their outline. The placer
+# fills beside each threshold flavour with that flavour's cells, so every flavour's fillers
+# are offered.
 set fill_masters {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_masters ${name}_ASAP7_75t_L
+foreach flavor {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$flavor
+  }
 }
 filler_placement $fill_masters
 check_placement -verbose -report_file_name $reports_dir/6_final_placement.rpt
