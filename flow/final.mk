@@ -25,7 +25,8 @@ GDS_LIBRARIES := $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(ASAP7_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS_ARGS = --top $(DESIGN) --via-lef $(FINAL_TECH_LEF) --allow-empty 'fakeram.*'
 
-.PHONY: final gds views views-check final-check-test gds-check-test views-sdc-test views-check-test
+.PHONY: final gds views views-check final-check-test gds-check-test views-sdc-test views-check-test \
+	flavor-picture
 
 # FINAL
 $(PNR_STAMPS)/final.sha: $(PNR_DIR)/5_4_balance.odb $(PNR_SDC_FILES) FORCE
@@ -201,3 +202,16 @@ views-check-test: views-sdc-test $(VIEWS)
 	if timeout $(VIEWS_LIMIT) $(call views_arcs,slow,$(VIEWS_TEST)/$(DESIGN)_late.lib,ss,$(VIEWS_TEST)/arcs_late.rpt) \
 		> $(VIEWS_TEST)/arcs_late.log 2>&1; then echo "check_liberty_arcs.tcl passed an edited Liberty"; exit 1; fi
 	grep '^band input setup .* FAIL' $(VIEWS_TEST)/arcs_late.rpt
+
+# PICTURE
+# The final layout with the cells that are not LVT ringed (red SLVT, blue RVT).
+FLAVOR_PICTURE ?= $(PNR_REPORTS)/6_final_flavors.png
+
+flavor-picture: $(PNR_DIR)/6_final.odb
+	mkdir -p $(PNR_LOGS) $(PNR_REPORTS) $(PNR_DIR)/xdg
+	chmod 700 $(PNR_DIR)/xdg
+	PICTURE_CELLS=$(PNR_REPORTS)/6_final_flavors.txt PICTURE_BASE=$(PNR_REPORTS)/6_final_plain.png \
+		$(PNR_OPENROAD) $(PNR_SCRIPTS)/flavor_picture.tcl > $(PNR_LOGS)/flavor_picture.log 2>&1 \
+		|| { tail -n 20 $(PNR_LOGS)/flavor_picture.log; exit 1; }
+	python3 $(PNR_SCRIPTS)/mark_cells.py $(PNR_REPORTS)/6_final_plain.png \
+		$(PNR_REPORTS)/6_final_flavors.txt $(FLAVOR_PICTURE)

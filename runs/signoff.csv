@@ -7,10 +7,10 @@ libeccio_duc,core_area_um2,21863
 libeccio_duc,die_area_um2,25274.7
 libeccio_duc,excepted_endpoints,4
 libeccio_duc,exceptions,4
-libeccio_duc,hold_slack_ns,0.004203
+libeccio_duc,hold_slack_ns,0.006131
 libeccio_duc,max_delays_ns,0.941
 libeccio_duc,period_ns,0.941176
-libeccio_duc,power_mw,49.5608
+libeccio_duc,power_mw,49.5629
 libeccio_duc,setup_slack_ns,0.012844
 libeccio_duc,synth_cells,61909
 libeccio_duc,timed_endpoints,30023
