@@ -69,7 +69,8 @@
       "+test=capture_phase",
       "+test=sets",
       "+test=errors",
-      "+test=core_reset_edge"
+      "+test=core_reset_edge",
+      "+test=core_reset_read"
     ]
   },
   "spec": "doc/specification.rst",

@@ -144,12 +144,20 @@ module libeccio_duc_tb;
   bit r_allowed = 1'b0;
   bit r_hanging = 1'b0;
   bit w_ahead = 1'b0;              // a write request still running beside the script
+  bit r_ahead = 1'b0;              // a read request still running beside the script
+  int r_ahead_edge = -1;           // edge_count at its handshake
+  int r_ahead_axi = -1;            // axi_edge_count at its handshake
+  int r_rise_edge = -1;            // edge_count at which the waiting read's rvalid was first seen
+  int r_rise_axi = -1;
+  int axi_edge_count = 0;          // s_axi_aclk edges since time zero
+  int core_effect_edge = -1;       // edge_count at which the last core reset took effect
 
   logic [255:0] ctrl_mem[CTRL_DEPTH];
   logic [47:0]  stim_mem[STIM_DEPTH];
   logic [35:0]  out_mem[OUT_DEPTH];
 
   always @(posedge clk) edge_count <= edge_count + 1;
+  always @(posedge s_axi_aclk) axi_edge_count <= axi_edge_count + 1;
 
   function automatic int rel_edge();
     return edge_count - seg_base;
@@ -382,6 +390,18 @@ module libeccio_duc_tb;
     end
   end
 
+  // WAITING READ RESPONSE
+  initial begin
+    forever begin
+      @(posedge s_axi_aclk);
+      #(drive_ns * 1.5);
+      if (r_hanging && r_rise_edge < 0 && s_axi_rvalid === 1'b1) begin
+        r_rise_edge = edge_count;
+        r_rise_axi = axi_edge_count;
+      end
+    end
+  end
+
   // AXI TRANSACTIONS
   task automatic wait_axi_edge(input int target);
     while (rel_edge() < target) axi_tick();
@@ -474,6 +494,40 @@ module libeccio_duc_tb;
     int read_edge;
     axi_request(1'b1, addr, data, 4'hF, 1'b0, '0, start, 1'b1, seq, write_edge, read_edge);
     w_ahead = 1'b0;
+  endtask
+
+  // A read presented after edge start - 2 beside the script. Its handshake is taken from arready
+  // as it stood before each clk edge, because a core reset can stop s_axi_aclk in between. With
+  // held set, edge start - 2 is the last s_axi_aclk edge before the stop, so the handshake falls
+  // after the reset and is checked when the response is taken.
+  task automatic read_ahead(input logic [11:0] addr, input int start, input bit held, input int seq);
+    bit ready;
+    bit taken = 1'b0;
+    int cycles = 0;
+
+    if (rel_edge() > start - 2) fail($sformatf("op %0d: late for handshake edge %0d", seq, start));
+    wait_axi_edge(start - 2);
+    if (rel_edge() != start - 2) fail($sformatf("op %0d: not on edge %0d", seq, start - 2));
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1'b1;
+
+    while (!taken && cycles < 400) begin
+      ready = (s_axi_arready === 1'b1);
+      clk_tick();
+      cycles++;
+      taken = ready && s_axi_aclk === 1'b1;
+    end
+    s_axi_arvalid = 1'b0;
+
+    if (!taken) begin
+      fail($sformatf("op %0d: no read handshake in 400 cycles", seq));
+    end else begin
+      r_ahead_edge = edge_count;
+      r_ahead_axi = axi_edge_count;
+      r_allowed = 1'b1;
+      if (!held && rel_edge() != start) fail($sformatf("op %0d: handshake not on edge %0d", seq, start));
+    end
+    r_ahead = 1'b0;
   endtask
 
   // Collect the responses. The ready goes high a few cycles after the valid, to see it held.
@@ -630,6 +684,54 @@ module libeccio_duc_tb;
                      mask));
   endtask
 
+  // A read presented ahead of a core reset. The response must come within limit clk cycles of the
+  // handshake, counting only cycles in which s_axi_aclk runs. With either_value, data that left
+  // before the reset took effect must be the old value (value2), and data that left later may be
+  // the old or the reset value.
+  task automatic check_read_ahead(input logic [255:0] record, input logic [1:0] resp, input logic [31:0] data);
+    int          seq = int'(record[15:0]);
+    logic [11:0] addr = record[203:192];
+    int          limit = int'(record[191:176]);
+    logic [1:0]  expected_resp = record[245:244];
+    bit          after_reset = record[240];
+    bit          okay_allowed = record[241];
+    bit          either_value = record[242];
+    logic [31:0] value = record[175:144];
+    logic [31:0] mask = record[143:112];
+    logic [31:0] old = record[95:64];
+    bit          early;
+
+    if (r_ahead_edge < 0) begin
+      fail($sformatf("op %0d: read %03h has no handshake", seq, addr));
+      return;
+    end
+    if (after_reset && r_ahead_edge != seg_base)
+      fail($sformatf("op %0d: read %03h handshake at edge %0d, expected the first output edge after the reset",
+                     seq, addr, r_ahead_edge - seg_base));
+    if (2 * (r_rise_axi - r_ahead_axi) > limit)
+      fail($sformatf("op %0d: read %03h answered %0d s_axi_aclk cycles after the handshake", seq, addr,
+                     r_rise_axi - r_ahead_axi));
+
+    early = (r_rise_edge < core_effect_edge);
+    $display("READ %03h handshake at edge %0d and response at edge %0d of the core reset: %s %h", addr,
+             r_ahead_edge - core_effect_edge + 3, r_rise_edge - core_effect_edge + 3, resp_name(resp), data);
+    if (resp !== expected_resp && !(okay_allowed && resp === 2'd0)) begin
+      if (okay_allowed)
+        fail($sformatf("op %0d: read %03h answered %s, expected %s or OKAY", seq, addr, resp_name(resp),
+                       resp_name(expected_resp)));
+      else
+        fail($sformatf("op %0d: read %03h answered %s, expected %s", seq, addr, resp_name(resp),
+                       resp_name(expected_resp)));
+    end else if (resp === 2'd0) begin
+      if (!either_value && (data & mask) !== (value & mask))
+        fail($sformatf("op %0d: read %03h gave %h, expected %h under mask %h", seq, addr, data, value, mask));
+      else if (either_value && early && (data & mask) !== (old & mask))
+        fail($sformatf("op %0d: read %03h answered before the reset with %h, expected %h", seq, addr, data, old));
+      else if (either_value && (data & mask) !== (old & mask) && (data & mask) !== (value & mask))
+        fail($sformatf("op %0d: read %03h gave %h, expected %h or %h", seq, addr, data, old, value));
+    end
+  endtask
+
   task automatic check_write(input int seq, input logic [11:0] addr, input logic [1:0] resp,
                              input logic [1:0] expected_resp);
     if (resp !== expected_resp)
@@ -677,6 +779,7 @@ module libeccio_duc_tb;
     int  first_tick = core_offset + core_length + 2;
 
     first_record = '0;
+    if (core_used) core_effect_edge = seg_base + start_edge + core_offset + 3;
     if (first_used && !core_used) fail($sformatf("op %0d: first-cycle samples without a core reset", seq));
     pins_end = core_used ? core_offset + core_length : 0;
     if (axi_used && axi_offset + axi_length > pins_end) pins_end = axi_offset + axi_length;
@@ -936,8 +1039,23 @@ module libeccio_duc_tb;
         end
 
         OP_HANG_READ: begin
-          axi_request(1'b0, '0, '0, '0, 1'b1, addr, at, flags[6], seq, write_edge, read_edge);
-          r_hanging = 1'b1;
+          r_rise_edge = -1;
+          r_rise_axi = -1;
+          r_ahead_edge = -1;
+          if (flags[3]) begin
+            r_ahead = 1'b1;
+            r_hanging = 1'b1;
+            fork
+              automatic logic [11:0] ahead_addr = addr;
+              automatic int ahead_at = at;
+              automatic bit ahead_held = flags[0];
+              automatic int ahead_seq = seq;
+              read_ahead(ahead_addr, ahead_at, ahead_held, ahead_seq);
+            join_none
+          end else begin
+            axi_request(1'b0, '0, '0, '0, 1'b1, addr, at, flags[6], seq, write_edge, read_edge);
+            r_hanging = 1'b1;
+          end
         end
 
         OP_HANG_AW: begin
@@ -951,12 +1069,18 @@ module libeccio_duc_tb;
         end
 
         OP_TAKE_READ: begin
+          wait (!r_ahead);
           if (!r_hanging) fail($sformatf("op %0d: no read left hanging", seq));
           for (int cycle = 0; cycle < limit && s_axi_rvalid !== 1'b1; cycle += 2) axi_tick();
           if (s_axi_rvalid !== 1'b1) begin
             fail($sformatf("op %0d: hanging read response lost", seq));
           end else begin
-            check_read(seq, addr, s_axi_rresp, s_axi_rdata, flags[5:4], value, mask);
+            if (r_rise_edge < 0) begin
+              r_rise_edge = edge_count;
+              r_rise_axi = axi_edge_count;
+            end
+            if (flags[3]) check_read_ahead(record, s_axi_rresp, s_axi_rdata);
+            else check_read(seq, addr, s_axi_rresp, s_axi_rdata, flags[5:4], value, mask);
             s_axi_rready = 1'b1;
             axi_tick();
             s_axi_rready = 1'b0;

@@ -80,6 +80,11 @@ FIRST_WRITE = 0x02
 GARBAGE = 0x04
 AHEAD = 0x08
 
+# reads presented ahead of a core reset
+AFTER_RESET = 0x01
+OKAY_TOO = 0x02
+OLD_OR_RESET = 0x04
+
 # samples of the first cycle after a core reset
 FIRST_BAND0 = 0x01
 FIRST_BAND1 = 0x02
@@ -332,10 +337,10 @@ class Case:
                 addr=addr)
         return edge
 
-    def take_read(self, addr, expected, limit=0):
+    def take_read(self, addr, expected, limit=0, flags=0, old=0, mask=0xFFFFFFFF):
         self.free += 4 + limit
-        self.op(OP_TAKE_READ, f"take the waiting read of {addr:03x}", addr=addr, limit=limit, value=expected,
-                mask=0xFFFFFFFF)
+        self.op(OP_TAKE_READ, f"take the waiting read of {addr:03x}", flags=flags, addr=addr, limit=limit,
+                value=expected, mask=mask, value2=old)
 
     def take_write(self, addr, resp, limit=LIMIT_REG):
         self.free += 4 + limit
@@ -375,6 +380,29 @@ class Case:
         self.reset(handshake - 4, core=(4 - after_fall, length), read=read, note=note)
         self.take_write(addr, resp)
         return resp
+
+    def read_meets_reset(self, addr, after_fall, reset_value, old_value, core_side, note=""):
+        """A read whose handshake is the after_fall-th clk edge after rst_n falls, or an edge before the
+        fall for after_fall <= 0. At 4 and 5 the read is presented after the last s_axi_aclk edge before
+        the core reset stops the clock, so its handshake is the first output edge after the reset."""
+        held = after_fall > 3
+        lead = max(after_fall, 4)
+        handshake = self.slot(even(self.free + lead))
+        self.op(OP_HANG_READ, f"read {addr:03x} at {handshake}, edge {after_fall} of the core reset, response "
+                f"left waiting", flags=EXACT | AHEAD | (AFTER_RESET if held else 0), edge=handshake, addr=addr)
+        # rst_n falls half a cycle after edge handshake - after_fall.
+        self.reset(handshake - lead, core=(lead - after_fall, 4 + 2 * (after_fall & 1)), note=note)
+
+        if held:
+            flags, mask = AFTER_RESET | (OKAY << 4), MASK32
+        elif after_fall < 3:
+            flags, mask = OLD_OR_RESET | (OKAY << 4), MASK32
+        elif core_side:
+            flags, mask = SLVERR << 4, 0
+        else:
+            flags, mask = OKAY_TOO | (SLVERR << 4), MASK32
+        limit = LIMIT_COEF if addr >= REG_COEF[0] else LIMIT_REG
+        self.take_read(addr, reset_value, limit=limit, flags=flags | AHEAD, old=old_value, mask=mask)
 
     # SETTINGS AND COMMANDS
     def set_freq(self, band, word, edge=None):
@@ -1500,6 +1528,76 @@ def make_core_reset_edge():
     return case
 
 
+# RUN: READS AROUND A CORE RESET
+def make_core_reset_read():
+    rng = np.random.default_rng(16)
+    case = Case("core_reset_read")
+    case.power_up()
+    case.command(0, resp=SLVERR)
+    refused = 1
+    case.read(REG_REFUSED, refused)
+
+    def rate_error():
+        edge = case.free + 24
+        case.band(edge, 0, pack(*rng.integers(-20000, 20000, 2)))
+        case.band(edge + 4, 0, pack(*rng.integers(-20000, 20000, 2)))
+        case.read(REG_STATUS, status(rate0=1), not_before=edge + 20)
+        case.drain()
+        return status(rate0=1)
+
+    def frequency():
+        word = int(rng.integers(1, 1 << 32))
+        case.set_freq(0, word)
+        case.read(REG_NCO_FREQ[0], word)
+        return word
+
+    def refusal():
+        nonlocal refused
+        case.command(5, resp=SLVERR)
+        refused += 1
+        case.read(REG_REFUSED, refused)
+        return refused
+
+    def coefficient():
+        value = int(rng.integers(-0x80000, 0x80000))
+        case.coef_write(CENTRE, 0, value)
+        case.coef_read(CENTRE, 0, value=value)
+        return sext20(value)
+
+    def after_reset():
+        case.read(REG_STATUS, 0)
+        case.read(REG_NCO_FREQ[0], 0)
+        case.read(REG_REFUSED, refused)
+        case.read(REG_ID, ID_VALUE)
+        case.coef_read(CENTRE, 0, value=UNIT_TAP)
+
+    def reset_value(addr):
+        return {REG_REFUSED: refused, REG_COEF[0] + 4 * CENTRE: UNIT_TAP}.get(addr, 0)
+
+    # A coefficient read takes several cycles in the core, so its edges start earlier to reach
+    # reads that are served before the reset.
+    kinds = (
+        ("STATUS", REG_STATUS, rate_error, True, -4),
+        ("NCO_FREQ0", REG_NCO_FREQ[0], frequency, True, -4),
+        ("COEF_I", REG_COEF[0] + 4 * CENTRE, coefficient, True, -12),
+        ("REFUSED", REG_REFUSED, refusal, False, -4),
+    )
+    for name, addr, prepare, core_side, earliest in kinds:
+        for after_fall in range(earliest, 6):
+            old = prepare()
+            case.read_meets_reset(addr, after_fall, reset_value(addr), old, core_side,
+                                  note=f"{name} read at edge {after_fall}")
+            after_reset()
+
+        # read presented after the reset, handshake at edge 2
+        prepare()
+        case.reset(case.slot(), core=(0, 4), read=(addr, reset_value(addr)),
+                   note=f"{name} read first after the reset")
+        after_reset()
+    case.finish(case.free + 120)
+    return case
+
+
 RUNS = {
     "workload": make_workload,
     "resets_together": make_resets_together,
@@ -1511,6 +1609,7 @@ RUNS = {
     "sets": make_sets,
     "errors": make_errors,
     "core_reset_edge": make_core_reset_edge,
+    "core_reset_read": make_core_reset_read,
 }
 
 

@@ -58,9 +58,11 @@ Closed:
 - Bit-exact Python model with self-tests and the two-sided echo demonstration.
 - Full RTL at every `LANES` value, with `LANES` = 1 chosen after the first synthesis
   (runs/r01_first_synthesis.rst), and the RTL change after freeze with its bench run (r09).
-- Self-checking testbench (ten runs), mutants and coverage under `signoff`, the equalizer
+- Self-checking testbench (eleven runs), mutants and coverage under `signoff`, the equalizer
   test at `LANES` = 1, 2 and 3, the top-level bench at `LANES` = 2, the four-state reset run
-  and the `REFUSED` saturation test.
+  and the `REFUSED` saturation test. The run `core_reset_read` reads `STATUS`, `NCO_FREQ0`,
+  a coefficient and `REFUSED` with the handshake on each `s_axi_aclk` edge from before
+  `rst_n` falls to the second output edge after the core reset.
 - Constraints for the `func` and `shift` modes, and the project's own stages from synthesis
   to GDS and hand-off views (below).
 - Timing and electrical sign-off: setup, hold, slew, capacitance and port buffers pass at
@@ -134,10 +136,15 @@ These were found by tests, by unit benches or by reasoning, and are not fixed:
 - The top-level bench at `LANES` = 3 fails its `sets` run: 47 `out_iq` samples differ from
   the model just after restores (`make lanes`). The run masks the outputs for a fixed
   window after each restore, which looks too short at 3 lanes, but the cause has not been
-  traced, so it is listed as a miss. At `LANES` = 2 all ten runs pass. At `LANES` = 3 an
+  traced, so it is listed as a miss. At `LANES` = 2 all eleven runs pass. At `LANES` = 3 an
   update takes 24,610 cycles, over the 16,500 of the statement of work.
-- Not verified: an AXI read handshaken on the edge at which a core reset takes effect. The
-  `core_reset_edge` run drives writes, clears and commands on each edge around it, not reads.
+- The interface gives the answer to a write handshaken on the edge at which a core reset
+  takes effect, but not to a read. The bench run `core_reset_read` expects SLVERR there for
+  `STATUS`, `NCO_FREQ0` and a coefficient, because the logic behind them is in reset, and
+  takes SLVERR or OKAY with the count for `REFUSED`, which the core reset leaves alone. The
+  RTL answers SLVERR for all four. The data of a register read handshaken before that edge
+  and answered after it is not stated either, so the run takes the old or the reset value
+  there. In the RTL every such register read is answered before the reset.
 - Hold at FF has 4.2 ps to spare, on paths into the coefficient file's gated entries, whose
   clock branch is the latest of the block (r10). A block-level hold margin for flat timing
   at the SoC is not left.
