@@ -8,7 +8,7 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[2]
 CASES = Path(__file__).resolve().parent
 sys.path.insert(0, str(ROOT / "model"))
-from duc_model import DucModel  # noqa: E402
+from duc_model import COMPOSITE_LATENCY, HALFBAND_COEFFICIENTS, DucModel  # noqa: E402
 
 MAGIC = 0x4C445543
 MASK32 = 0xFFFFFFFF
@@ -48,6 +48,9 @@ OP_NAMES = {CAPTURE: "capture", UPDATE: "update", SAVE: "save", RESTORE: "restor
 LIMIT_REG = 8
 LIMIT_COEF = 24
 LIMIT_UNMAPPED = 24
+
+# A restore ends within this many cycles of its command.
+RESTORE_SPAN = 400
 
 # STATUS MASKS
 BUSY_MASK = 0x00F
@@ -445,8 +448,8 @@ class Case:
             record["value"] = resolve
         return record
 
-    def window_starts(self, segment=None):
-        """Window start edges of each band, by the scheduling rule of the equalizer."""
+    def accepted_samples(self, segment=None):
+        """Entry edges and bands of the accepted band samples, in entry order."""
         accepted = []
         last = [None, None]
         for edge, _, kind, _ in sorted((segment or self.seg).stim):
@@ -455,13 +458,42 @@ class Case:
                 if last[band] is None or edge - last[band] >= 16:
                     last[band] = edge
                     accepted.append((edge, band))
+        return accepted
+
+    def window_starts(self, segment=None, entries=False):
+        """Window start edges of each band, by the scheduling rule of the equalizer."""
         starts = ([], [])
         free = 0
-        for edge, band in sorted(accepted):
+        for edge, band in sorted(self.accepted_samples(segment)):
             start = max(edge + 1, free)
             free = start + 8
-            starts[band].append(start)
+            starts[band].append((start, edge) if entries else start)
         return starts
+
+    def restore_settled(self, edge):
+        """Output edge from which a restore commanded at edge no longer shows.
+
+        Restore requests are not fixed in time, so a window that starts within the restore's
+        400 cycles can use another mix of old and new taps in the design than in the model. The
+        halfband delay lines then carry that sample up to mixed sample 2 of the 14th band sample
+        after it.
+        """
+        last = 0
+        for coefficients in HALFBAND_COEFFICIENTS:
+            last = 2 * (last + 2 * len(coefficients) - 1)
+        later, mixed = divmod(last, 8)
+
+        settled = edge
+        for band, windows in enumerate(self.window_starts(entries=True)):
+            touched = [n for n, (start, _) in enumerate(windows) if start <= edge + RESTORE_SPAN]
+            if not touched:
+                continue
+            if touched[-1] + later >= len(windows):
+                raise ValueError(f"{self.name}: band {band} stops before the restore at {edge} has settled")
+            entry = windows[touched[-1] + later][1]
+            reached = entry + COMPOSITE_LATENCY[band] + 2 * mixed
+            settled = max(settled, reached + (reached & 1) + 1)
+        return settled
 
     def update_edge(self, earliest, band, taps=None):
         """First handshake edge from earliest whose tap requests keep clear of the band's windows.
@@ -1255,8 +1287,7 @@ def make_sets():
     for set_index, values in ((1, set_a), (2, set_b)):
         edge = case.slot(max(case.free + 400, start + 600))
         case.command(RESTORE, set_index=set_index, edge=edge)
-        # The restore requests are not fixed in time, so outputs from its window are not compared.
-        case.mask(edge, edge + 400 + 120)
+        case.mask(edge, case.restore_settled(edge))
         case.coef_write(3, 0, 0x1234, edge=edge + 40, resp=SLVERR)
         case.command(SAVE, set_index=3, edge=edge + 80, resp=SLVERR)
         case.poll(REG_STATUS, 0, 1, edge + 100, 420, edge + 400)
