@@ -81,14 +81,17 @@ Clocks
   =========== ====== ========= =============== ======= ==========================
   domain      corner registers insertion delay skew    limits
   =========== ====== ========= =============== ======= ==========================
-  ``clk``     SS     7,107     357.7 ps        99.9 ps 350 and 80 ps, both missed
-  ``clk``     FF     7,107     223.4 ps        66.6 ps met
+  ``clk``     SS     7,107     344.2 ps        73.7 ps 350 and 80 ps, met
+  ``clk``     FF     7,107     219.4 ps        58.2 ps met
   ``axi_clk`` SS     129       318.7 ps        14.0 ps 420 and 80 ps, met
   ``axi_clk`` FF     129       188.2 ps        7.8 ps  met
   =========== ====== ========= =============== ======= ==========================
 
   The insertion delay is the latest register clock pin's, and the skew the spread between
-  the latest and the earliest, on the flow's extraction of the final database.
+  the latest and the earliest, on the flow's extraction of the final database (r11).
+- After routing, seven clock cells were moved to SLVT and one to RVT to bring ``clk`` within
+  its targets (run r11). They have the footprint of their LVT twins. The
+  rest of the block is LVT.
 
 - ``s_axi_aclk`` is ``clk``/2, forwarded from the internal AXI clock gate. The AXI bridge
   for this instance must be clocked from it, because the AXI ports are timed against it.

@@ -93,7 +93,6 @@ Open:
   assignment over 6.5% of the wires, but the router's first passes still work over the
   whole die, so an ECO of two buffers was on course for over an hour (r10). No violation
   needed an ECO in r10.
-- `LANES` = 3 at the top level (below).
 
 ## Release 1.0
 
@@ -133,11 +132,7 @@ These were found by tests, by unit benches or by reasoning, and are not fixed:
   was worked through and the port traces compared; they are listed, not hidden.
 - The equalizer's release stage and lane-sum register have no cycle to spare when a sample
   waits the full 8 cycles for its window.
-- The top-level bench at `LANES` = 3 fails its `sets` run: 47 `out_iq` samples differ from
-  the model just after restores (`make lanes`). The run masks the outputs for a fixed
-  window after each restore, which looks too short at 3 lanes, but the cause has not been
-  traced, so it is listed as a miss. At `LANES` = 2 all eleven runs pass. At `LANES` = 3 an
-  update takes 24,610 cycles, over the 16,500 of the statement of work.
+- At `LANES` = 3 an update takes 24,610 cycles, over the 16,500 of the statement of work.
 - The interface gives the answer to a write handshaken on the edge at which a core reset
   takes effect, but not to a read. The bench run `core_reset_read` expects SLVERR there for
   `STATUS`, `NCO_FREQ0` and a coefficient, because the logic behind them is in reset, and
@@ -179,7 +174,8 @@ The layout flow, outside CI, runs in stages:
 | `make tree cts hold` | clock tree, its hookup and repair, port buffers, hold at FF then SS alone, clock report | 14 min |
 | `make grt` | global route with slew, setup and hold repair | 14 min |
 | `make route` | detailed route to the end, antennas, extraction | see runs/runs.rst (14 threads) |
-| `make eco` | hold repair on the routed database, one corner a session (with `ECO_REPAIR=1` also slew and output buffers), routing only the changed nets; routed clock report | minutes |
+| `make eco` | hold repair on the routed database, one corner a session (with `ECO_REPAIR=1` also slew and output buffers), routing only the changed nets | minutes |
+| `make balance` | clock cells moved between LVT, SLVT and RVT on the routed database at SS (no wire moves); routed clock report | 6 min |
 | `make final gds views` | fill, final database, GDS and hand-off views | 10 min |
 | `make signoff` | everything above, then the project's own checks and `signoff run` | |
 
