@@ -31,6 +31,8 @@ r10   global route                     3054eec        −25.7    −263.7     (f
 r10   detailed route (m)               3054eec        +12.8    0          +4.2   n/a        0     n/a        73,321
 r10   sign-off, make signoff (n)       704c645        +12.8    0          +4.2   n/a        pass  8,981      70,497
 r10   ECO of two buffers, stopped (o)  b32ab96        n/a      n/a        n/a    n/a        308   n/a        n/a
+r11   clock balance after routing (p)  d4c9426        +12.8    0          +18.0  n/a        n/a   n/a        70,497
+r11   sign-off, make signoff (q)       0622922        +12.8    0          +6.1   n/a        pass  8,981      70,497
 ===== ================================ ============== ======== ========== ====== ========== ===== ========== ========
 
 (a) The RTL of f3f4435, where ``LANES`` was 2, with the flow scripts of e739479.
@@ -66,6 +68,12 @@ r10   ECO of two buffers, stopped (o)  b32ab96        n/a      n/a        n/a   
     mode and corner. Cells are sign-off's placed cells, taps and fill aside.
 (o) ``ECO_BUFFER_NETS`` on a copy of the r10 route, stopped in the router's second pass.
     The DRC figure is the router's count after its first pass.
+
+(p) ``make balance`` on the r10 ECO database at SS, on the ECO stage's extraction; eight
+    clock cells changed flavour and no wire moved. ``clk`` at SS went from 357.7 to 344.2 ps
+    of insertion and from 99.9 to 73.7 ps of skew (runs/r11_clock_balance.rst).
+(q) ``make signoff`` on the r10 build folder with the balance stage, every part passing, and
+    ``signoff run --release`` passing. Timing by ``signoff``, worst of every mode and corner.
 
 Hold is judged only after the clock tree, and DRC only after routing. Cell counts exclude
 the 2,810 tap cells, and from r07 on the five macros too.

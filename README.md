@@ -10,24 +10,27 @@ The block has five fakeram macros, an AXI4-Lite register interface and full scan
 
 ![routed layout](runs/r10_route.png)
 
-The block is **not signed off**. The release run (r10) rebuilt it from a clean checkout to
-GDS and views and ran `make signoff`. The `signoff` command gives SIGNOFF PASS at 704c645,
-`--release` included: every check passes in both modes at every corner. The project's own
-clock report does not pass: `clk` at SS has an insertion delay of 357.7 ps against 350 ps
-and a skew of 99.9 ps against 80 ps, which signoff/pending lists. A block is signed off only
-when the command and the project's scripts all pass.
+The block is **signed off** at commit 0622922 (run r11). `make signoff` passes every part:
+the `signoff` command gives SIGNOFF PASS in both modes at every corner, and the project's own
+scripts (floorplan and outline, clock report at SS and FF, SLVT share, scan shift and its
+negative cases, four-state run, register file report, Liberty arc check) pass.
+`signoff run --release` gives SIGNOFF PASS as well, and signoff/pending is empty. The
+layout is r10's clean rebuild with the clock balance stage after routing, which brought
+`clk` within its insertion and skew targets at SS (runs/r11_clock_balance.rst). Commits
+after 0622922 change tests, documents and run records only.
 
 ## Targets and results
 
-Figures come from the release run r10 (runs/r10_clean_signoff.rst, runs/runs.rst), built
-from an empty folder by the flow of 704c645 and judged by `signoff` with `--record` into
-runs/signoff.csv. The RTL is frozen at 21aa47c. `LANES` = 1. The design is flat, so the timing
+Figures come from the sign-off run r11 at 0622922 (runs/r11_clock_balance.rst), which
+reran the stages after the ECO on the layout of the release run r10 (runs/r10_clean_signoff.rst,
+built from an empty folder by the flow of 704c645, whose stages up to the ECO have the same
+inputs at 0622922), judged by `signoff` with `--record` into runs/signoff.csv. The RTL is frozen at 21aa47c. `LANES` = 1. The design is flat, so the timing
 that `signoff` reports is the flat timing of the whole block.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 °C, OCV 5%, extracted | 941.176 ps | setup +12.8 ps at SS, +261.2 ps at TT, +322.5 ps at FF, both modes | signoff, r10 |
-| hold | 0 ps, 8 ps uncertainty | +22.3 ps at SS, +12.7 ps at TT, +4.2 ps at FF, both modes | signoff, r10 |
+| core clock, SS 0.63 V 100 °C, OCV 5%, extracted | 941.176 ps | setup +12.8 ps at SS, +261.2 ps at TT, +322.5 ps at FF, both modes | signoff, r11 |
+| hold | 0 ps, 8 ps uncertainty | +18.0 ps at SS, +12.7 ps at TT, +6.1 ps at FF, both modes | signoff, r11 |
 | slew, capacitance, port buffers | Liberty's limits, a buffer at each port | pass (worst slew 312.2 ps at SS in the flow's extraction against 320 ps); 120 port buffers | signoff electrical, r10 |
 | cells | about 50,000 placed (`LANES` 1 to 3) | 70,497 after routing, taps, fill and macros aside (61,909 synthesised) | signoff size, r10 |
 | utilization at start | 50% | 49.3% at the floorplan; 48.5% of the free core after routing, fill aside | r10 floorplan, final |
@@ -35,17 +38,17 @@ that `signoff` reports is the flat timing of the whole block.
 | update of all taps | 16,500 cycles | 8,226 (8 taps) | bench workload |
 | composite interval | 2 cycles | 2 | bench workload |
 | equalizer latency | 28 cycles | 21 (RTL assertion) | bench, all runs |
-| coverage, lines / branches | 90% | 99.5% / 99.4% | signoff coverage, r10 |
-| mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | signoff mutants, r10 |
-| SLVT share | at most 28% of cells | 0% of 70,497 | `check_vt_share.py`, r10 final |
+| coverage, lines / branches | 90% | 99.5% / 99.4% | signoff coverage, r11 |
+| mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | signoff mutants, r11 |
+| SLVT share | at most 28% of cells | 7 of 70,497 cells (0.01%), all clock cells; one RVT clock gate | `check_vt_share.py`, r11 final |
 | pins by edge, macro orientation, fence, routing layers, chains | the plan's floorplan | 116 of 116 items pass on the final database | floorplan check, r10 final |
 | register file | area, slack per read port, overflow over its region | R0 to R3 +417.9, +101.0, +246.3, +230.8 ps at SS; 0 overflow over the fence (doc/integration.rst) | `make rf-final`, r10 |
-| insertion delay, SS, extracted | 350 ps (`clk`), 420 ps (`axi_clk`) | **357.7 ps, missed**, and 318.7 ps | clock report, r10 |
-| skew, SS and FF, extracted | 80 ps per domain | `clk` **99.9 ps at SS, missed**, 66.6 ps at FF; `axi_clk` 14.0 and 7.8 ps | clock report, r10 |
-| scan shift, eight chains | every chain shifts | 8 of 8 pass on the final netlist, and the four broken netlists fail | `make scan-sim`, r10 |
-| routing, DRC, LVS | clean | router 0 violations; signoff routing, DRC (kit deck, 55 of 273 windows) and LVS pass | signoff, r10 |
-| IR drop, power | 3% per rail | 1.36% (9.5 mV) at 49.6 mW on the workload, 24.1 mW of it the fakerams' stated power, so an estimate | signoff, r10 |
-| equivalence, gate-level simulation | final netlist equals RTL | equiv, rtl, structure, crossings and gatesim pass; rtl with the halfband history flops that synthesis repacked listed as retimed | signoff, r10 |
+| insertion delay, SS, extracted | 350 ps (`clk`), 420 ps (`axi_clk`) | 344.2 ps and 318.7 ps (r10: 357.7 ps for `clk`, missed) | clock report, r11 |
+| skew, SS and FF, extracted | 80 ps per domain | `clk` 73.7 ps at SS, 58.2 ps at FF; `axi_clk` 14.0 and 7.8 ps (r10: 99.9 ps for `clk` at SS, missed) | clock report, r11 |
+| scan shift, eight chains | every chain shifts | 8 of 8 pass on the final netlist, and the four broken netlists fail | `make scan-sim`, r11 |
+| routing, DRC, LVS | clean | router 0 violations; signoff routing, DRC (kit deck) and LVS pass | signoff, r11 |
+| IR drop, power | 3% per rail | 1.36% (9.5 mV) at 49.6 mW on the workload, 24.1 mW of it the fakerams' stated power, so an estimate | signoff, r11 |
+| equivalence, gate-level simulation | final netlist equals RTL | equiv, rtl, structure, crossings and gatesim pass; rtl with the halfband history flops that synthesis repacked listed as retimed | signoff, r11 |
 
 Figures that involve a fakeram pin rest on its typical-only timing view with a 10% derate,
 and are estimates.
@@ -59,18 +62,24 @@ Closed:
 - Full RTL at every `LANES` value, with `LANES` = 1 chosen after the first synthesis
   (runs/r01_first_synthesis.rst), and the RTL change after freeze with its bench run (r09).
 - Self-checking testbench (eleven runs), mutants and coverage under `signoff`, the equalizer
-  test at `LANES` = 1, 2 and 3, the top-level bench at `LANES` = 2, the four-state reset run
-  and the `REFUSED` saturation test. The run `core_reset_read` reads `STATUS`, `NCO_FREQ0`,
-  a coefficient and `REFUSED` with the handshake on each `s_axi_aclk` edge from before
-  `rst_n` falls to the second output edge after the core reset.
+  test at `LANES` = 1, 2 and 3, the top-level bench at `LANES` = 2 and 3 (`make lanes`; CI
+  runs `LANES` = 2), the four-state reset run and the `REFUSED` saturation test. The run
+  `core_reset_read` reads `STATUS`, `NCO_FREQ0`, a coefficient and `REFUSED` with the
+  handshake on each `s_axi_aclk` edge from before `rst_n` falls to the second output edge
+  after the core reset. The `sets` run at `LANES` = 3, a listed miss before dc87bde, failed
+  because its mask after a restore was shorter than the specification's restore time and
+  halfband delay allow. The mask is now derived from those rules.
+- Clock targets after routing: the clock balance stage (`make balance`) moves eight clock
+  cells between threshold flavours on the routed database, so `clk` meets 350 ps and 80 ps
+  at SS and FF without a new route (r11).
 - Constraints for the `func` and `shift` modes, and the project's own stages from synthesis
   to GDS and hand-off views (below).
 - Timing and electrical sign-off: setup, hold, slew, capacitance and port buffers pass at
-  every corner in both modes on the r10 layout. The output ports are buffered at the hold
+  every corner in both modes on the r11 layout. The output ports are buffered at the hold
   stage with the inputs, and slew is repaired once more at global route.
 - Scan: eight chains on the final netlist pass the shift simulation, which fails on four
   kinds of broken netlist.
-- Routing, DRC, LVS, power grid and IR drop pass (r10), and the final netlist matches the
+- Routing, DRC, LVS, power grid and IR drop pass (r11), and the final netlist matches the
   RTL (`rtl`, with the halfband history flops that synthesis repacked listed as retimed).
 - Hand-off views from the final database: GDS, LEF, Liberty at SS and FF (one corner a
   session), netlist, SPEF and a standalone SDC for each mode, with their own checks and the
@@ -85,14 +94,27 @@ Closed:
 
 Open:
 
-- Clock targets of `clk` at SS after routing: insertion delay 357.7 ps against 350 ps and
-  skew 99.9 ps against 80 ps (signoff/pending). The placement estimate after the tree
-  already read 366.4 ps, so the miss comes from the tree stage. Its cure is a rebuild from
-  the tree, which costs a full route, and it has not been tried.
+- The tree stage still misses the insertion target on its own estimate (366.4 ps for `clk`
+  at SS in r10), and the routed clock depends on the balance stage. A tree built to match
+  the routed clock's behaviour was not tried, since it costs a full route.
 - The ECO stage (`make eco`) routes only near the changed nets since r10, with track
   assignment over 6.5% of the wires, but the router's first passes still work over the
   whole die, so an ECO of two buffers was on course for over an hour (r10). No violation
   needed an ECO in r10.
+
+## Sign-off (r11)
+
+`make signoff` ran at 0622922 on the r10 build folder, where every stage up to the ECO has
+the same inputs, so the clock balance and every stage after it were rebuilt. Its verdicts:
+
+    make signoff (0622922, SIGNOFF_ARGS="-j 8 --record"): SIGNOFF PASS libeccio_duc:
+        28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+        every other part passed; make signoff exited 0 (48 minutes)
+    signoff run --release (0622922): SIGNOFF PASS libeccio_duc: 29 passed; not applicable:
+        frozen, antenna, rebuilt, levels, faults
+
+A first attempt passed `--record` and `--release` together, which the command refuses
+("write it in a run of your own"); the project's parts before it passed.
 
 ## Release 1.0
 
@@ -108,9 +130,10 @@ Release 1.0 is commit 704c645. The release run's `make signoff` ran on it in a c
         frozen, antenna, rebuilt, levels, faults
 
 `make views` builds the hand-off views from the final database into `build/flow/views/`:
-GDS (82.8 MB), LEF (41.9 kB), netlist (7.9 MB), Liberty at SS (194.0 kB) and FF (193.5 kB),
+GDS (82.9 MB), LEF (41.9 kB), netlist (7.9 MB), Liberty at SS (194.0 kB) and FF (193.5 kB),
 SPEF at SS and FF (92.6 MB each) and the SDC of the `func` (110.8 kB) and `shift` (108.4 kB)
-modes. doc/integration.rst gives what the SoC needs to use them.
+modes, with the same sizes in r10 and r11. doc/integration.rst gives what the SoC needs to
+use them.
 
 ## RTL freeze
 
@@ -140,9 +163,10 @@ These were found by tests, by unit benches or by reasoning, and are not fixed:
   RTL answers SLVERR for all four. The data of a register read handshaken before that edge
   and answered after it is not stated either, so the run takes the old or the reset value
   there. In the RTL every such register read is answered before the reset.
-- Hold at FF has 4.2 ps to spare, on paths into the coefficient file's gated entries, whose
-  clock branch is the latest of the block (r10). A block-level hold margin for flat timing
-  at the SoC is not left.
+- Hold at FF has 6.1 ps to spare (r11), on a scan path from the NCO accumulator to
+  `freq1[4]_reg`. A block-level hold margin for flat timing at the SoC is not left.
+- The clock balance stage chooses its swaps at SS alone, on the ECO stage's extraction. FF
+  is judged afterwards by the clock report and sign-off, not by the stage.
 - The SS and FF SPEF views carry the same parasitics, because the kit's extraction rules
   have one corner. Sign-off also serves both corners with one set of rules.
 - The ECO stage's trial with two buffers left 308 M1 and M2 spacing markers after the
