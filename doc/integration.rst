@@ -4,8 +4,9 @@ Integration notes
 Libeccio-DUC is delivered as one flat ASAP7 hard macro, ``libeccio_duc``, for eight
 instances on the SoC, one per transmit antenna. These notes give what the SoC needs to
 place, clock, reset, test and power each instance. The ports and registers are specified
-in the Libeccio-DUC interface. Every figure below comes from the release run r10 at
-commit 704c645 unless another run is named.
+in the Libeccio-DUC interface. Every figure below comes from the sign-off run r11 at
+commit 0622922, which kept the layout of the release run r10 and changed the flavour of eight
+clock cells. The arcs of the views are the same in both runs.
 
 Views
 -----
@@ -17,7 +18,7 @@ corner alone.
 ========== ====================================== ============ =================================================
 view       file                                   size         note
 ========== ====================================== ============ =================================================
-layout     ``libeccio_duc.gds``                   82.8 MB      kit cells, fakeram abstracts as instances
+layout     ``libeccio_duc.gds``                   82.9 MB      kit cells, fakeram abstracts as instances
 abstract   ``libeccio_duc.lef``                   41.9 kB      pins, obstructions on M1 to M8, supply pins on M9
 timing, SS ``libeccio_duc_ss.lib``                194.0 kB     0.63 V, 100 °C
 timing, FF ``libeccio_duc_ff.lib``                193.5 kB     0.77 V

@@ -132,7 +132,7 @@ Release 1.0 is commit 704c645. The release run's `make signoff` ran on it in a c
 `make views` builds the hand-off views from the final database into `build/flow/views/`:
 GDS (82.9 MB), LEF (41.9 kB), netlist (7.9 MB), Liberty at SS (194.0 kB) and FF (193.5 kB),
 SPEF at SS and FF (92.6 MB each) and the SDC of the `func` (110.8 kB) and `shift` (108.4 kB)
-modes, with the same sizes in r10 and r11. doc/integration.rst gives what the SoC needs to
+modes (r11). doc/integration.rst gives what the SoC needs to
 use them.
 
 ## RTL freeze
