@@ -120,6 +120,32 @@ scan path into the correlator branch that the RVT gate holds back, and at FF
 r10's (lane 0 multiplier, ``x_op[27]`` to ``im_low[21]``). The register file report is r10's
 within 0.1 ps (R2 +246.4 ps). SLVT is 7 of 70,497 cells, which the share check rounds to 0.0%.
 
+Worst paths
+-----------
+
+From ``make worst-paths`` on the final database with sign-off's parasitics of each corner
+(slack in ps, logic depth in cells, wire share of the path delay)::
+
+    SS max
+      12.8439    26    3.2  u_eq.g_lane[0].u_lane.x_op[27]_reg -> u_eq.g_lane[0].u_lane.im_low[21]_reg
+      15.9744    26    4.9  u_eq.g_lane[0].u_lane.x_op[12]_reg -> u_eq.g_lane[0].u_lane.im_high[21]_reg
+      16.4608    25    3.3  u_eq.g_lane[0].u_lane.x_op[27]_reg -> u_eq.g_lane[0].u_lane.im_low[19]_reg
+      19.7226    24    3.3  u_hb1.u_hb1.operand[1]_reg -> u_hb1.u_hb1.product_low[25]_reg
+      23.9694    24    6.1  u_eq.g_lane[0].u_lane.x_op[1]_reg -> u_eq.g_lane[0].u_lane.im_high[15]_reg
+    FF min
+       6.1307     1    1.2  u_mixer.u_nco.accumulator[0][35]_reg -> freq1[4]_reg
+       6.1707     4    0.5  u_corr.lagged_word[31]_reg -> u_corr.phase_pipe[4]_reg
+       6.5310     1    3.2  u_corr.lagged_word[25]_reg -> u_capture.fb_pair[37]_reg
+    SS min
+      17.9582     0  100.0  u_capture.fb1_rdata[1]_reg -> u_corr.acc_real[36]_reg
+      18.8853     0  100.0  u_hb1.u_hb1.history[2][19]_reg -> u_corr.acc_real[40]_reg
+
+Setup is limited by logic depth in the lane multiplier and the halfband products (24 to 26
+cells, 3 to 6% wire), as in r10. Hold is limited by short scan and pipeline paths between
+clock branches. At SS the five worst now end on the correlator's accumulators, whose branch
+the RVT gate holds back by about 13 ps, and they still keep 18 ps. None of these paths
+touches a fakeram, so none rests on the typical-only macro views.
+
 What was not done
 -----------------
 
