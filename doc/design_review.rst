@@ -115,7 +115,8 @@ Findings
      - Synthesis at the real period in LVT. SLVT enters only in repair and is counted at
        every stage.
      - the project's SLVT share report at each stage
-     - passes at placement, 0% (LVT only so far)
+     - passes at placement (0%) and on the final database (7 SLVT clock cells of 70,497,
+       added by the clock balance after routing, r11)
    * - 13
      - Soft-blocked channels push the capture read registers 26 to 44 µm from ``rd_out``.
      - minor
