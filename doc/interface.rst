@@ -170,8 +170,10 @@ Where requests meet
 - A core reset takes effect at the third rising edge of ``clk`` after ``rst_n`` falls (the
   synchronizer's two edges, then the first edge at which the core is held in reset). A write
   whose handshake falls on that edge is refused with SLVERR, has no effect and adds 1 to
-  ``REFUSED``, because the logic behind the port is already in reset. ``s_axi_aclk`` has no
-  further edge until the core reset ends, and the response is given after it.
+  ``REFUSED``, because the logic behind the port is already in reset. A read whose handshake
+  falls on that edge is refused with SLVERR as well, whatever its address, and is not
+  counted. ``s_axi_aclk`` has no further edge until the core reset ends, and the response
+  is given after it.
 - A register write, ``STATUS`` clear or command whose handshake falls on an earlier edge gets
   OKAY. If the core has not taken it by the time the reset takes effect, the reset drops it,
   so nothing of it is carried out after the reset ends. A command taken just before the

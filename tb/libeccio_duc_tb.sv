@@ -694,7 +694,6 @@ module libeccio_duc_tb;
     int          limit = int'(record[191:176]);
     logic [1:0]  expected_resp = record[245:244];
     bit          after_reset = record[240];
-    bit          okay_allowed = record[241];
     bit          either_value = record[242];
     logic [31:0] value = record[175:144];
     logic [31:0] mask = record[143:112];
@@ -715,13 +714,9 @@ module libeccio_duc_tb;
     early = (r_rise_edge < core_effect_edge);
     $display("READ %03h handshake at edge %0d and response at edge %0d of the core reset: %s %h", addr,
              r_ahead_edge - core_effect_edge + 3, r_rise_edge - core_effect_edge + 3, resp_name(resp), data);
-    if (resp !== expected_resp && !(okay_allowed && resp === 2'd0)) begin
-      if (okay_allowed)
-        fail($sformatf("op %0d: read %03h answered %s, expected %s or OKAY", seq, addr, resp_name(resp),
-                       resp_name(expected_resp)));
-      else
-        fail($sformatf("op %0d: read %03h answered %s, expected %s", seq, addr, resp_name(resp),
-                       resp_name(expected_resp)));
+    if (resp !== expected_resp) begin
+      fail($sformatf("op %0d: read %03h answered %s, expected %s", seq, addr, resp_name(resp),
+                     resp_name(expected_resp)));
     end else if (resp === 2'd0) begin
       if (!either_value && (data & mask) !== (value & mask))
         fail($sformatf("op %0d: read %03h gave %h, expected %h under mask %h", seq, addr, data, value, mask));

@@ -85,7 +85,6 @@ AHEAD = 0x08
 
 # reads presented ahead of a core reset
 AFTER_RESET = 0x01
-OKAY_TOO = 0x02
 OLD_OR_RESET = 0x04
 
 # samples of the first cycle after a core reset
@@ -384,7 +383,7 @@ class Case:
         self.take_write(addr, resp)
         return resp
 
-    def read_meets_reset(self, addr, after_fall, reset_value, old_value, core_side, note=""):
+    def read_meets_reset(self, addr, after_fall, reset_value, old_value, note=""):
         """A read whose handshake is the after_fall-th clk edge after rst_n falls, or an edge before the
         fall for after_fall <= 0. At 4 and 5 the read is presented after the last s_axi_aclk edge before
         the core reset stops the clock, so its handshake is the first output edge after the reset."""
@@ -400,10 +399,8 @@ class Case:
             flags, mask = AFTER_RESET | (OKAY << 4), MASK32
         elif after_fall < 3:
             flags, mask = OLD_OR_RESET | (OKAY << 4), MASK32
-        elif core_side:
-            flags, mask = SLVERR << 4, 0
         else:
-            flags, mask = OKAY_TOO | (SLVERR << 4), MASK32
+            flags, mask = SLVERR << 4, 0
         limit = LIMIT_COEF if addr >= REG_COEF[0] else LIMIT_REG
         self.take_read(addr, reset_value, limit=limit, flags=flags | AHEAD, old=old_value, mask=mask)
 
@@ -1608,15 +1605,15 @@ def make_core_reset_read():
     # A coefficient read takes several cycles in the core, so its edges start earlier to reach
     # reads that are served before the reset.
     kinds = (
-        ("STATUS", REG_STATUS, rate_error, True, -4),
-        ("NCO_FREQ0", REG_NCO_FREQ[0], frequency, True, -4),
-        ("COEF_I", REG_COEF[0] + 4 * CENTRE, coefficient, True, -12),
-        ("REFUSED", REG_REFUSED, refusal, False, -4),
+        ("STATUS", REG_STATUS, rate_error, -4),
+        ("NCO_FREQ0", REG_NCO_FREQ[0], frequency, -4),
+        ("COEF_I", REG_COEF[0] + 4 * CENTRE, coefficient, -12),
+        ("REFUSED", REG_REFUSED, refusal, -4),
     )
-    for name, addr, prepare, core_side, earliest in kinds:
+    for name, addr, prepare, earliest in kinds:
         for after_fall in range(earliest, 6):
             old = prepare()
-            case.read_meets_reset(addr, after_fall, reset_value(addr), old, core_side,
+            case.read_meets_reset(addr, after_fall, reset_value(addr), old,
                                   note=f"{name} read at edge {after_fall}")
             after_reset()
 

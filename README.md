@@ -156,13 +156,11 @@ These were found by tests, by unit benches or by reasoning, and are not fixed:
 - The equalizer's release stage and lane-sum register have no cycle to spare when a sample
   waits the full 8 cycles for its window.
 - At `LANES` = 3 an update takes 24,610 cycles, over the 16,500 of the statement of work.
-- The interface gives the answer to a write handshaken on the edge at which a core reset
-  takes effect, but not to a read. The bench run `core_reset_read` expects SLVERR there for
-  `STATUS`, `NCO_FREQ0` and a coefficient, because the logic behind them is in reset, and
-  takes SLVERR or OKAY with the count for `REFUSED`, which the core reset leaves alone. The
-  RTL answers SLVERR for all four. The data of a register read handshaken before that edge
-  and answered after it is not stated either, so the run takes the old or the reset value
-  there. In the RTL every such register read is answered before the reset.
+- The interface does not state the data of a register read handshaken before the edge at
+  which a core reset takes effect and answered after it, so the bench run `core_reset_read`
+  takes the old or the reset value there. In the RTL every such register read is answered
+  before the reset. A read handshaken on that edge is refused with SLVERR whatever its
+  address, which the interface now states and the run checks.
 - Hold at FF has 6.1 ps to spare (r11), on a scan path from the NCO accumulator to
   `freq1[4]_reg`. A block-level hold margin for flat timing at the SoC is not left.
 - The clock balance stage chooses its swaps at SS alone, on the ECO stage's extraction. FF
