@@ -257,9 +257,9 @@ scan flip-flop has an asynchronous reset.
   command state and ``busy``. While it is low the divider is held, so ``axi_clk`` and
   ``s_axi_aclk`` stop and the AXI domain keeps its state.
 - A core reset takes effect at the third ``clk`` edge after ``rst_n`` falls. No transfer
-  is carried out after it: a write handshaken on that edge is refused with SLVERR, and a
-  write, clear or command taken earlier but not yet acted on by the core is dropped. The
-  Libeccio-DUC interface gives each case under "Where requests meet".
+  is carried out after it: a read or write handshaken on that edge is refused with SLVERR,
+  and a write, clear or command taken earlier but not yet acted on by the core is dropped.
+  The Libeccio-DUC interface gives each case under "Where requests meet".
 - ``s_axi_aresetn`` low for at least 4 ``clk`` cycles resets the AXI domain: the slave's
   channels, its pending response and the ``REFUSED`` counter. The reset is stretched in the
   ``clk`` domain until two ``axi_clk`` edges have passed with it asserted, so it is seen
