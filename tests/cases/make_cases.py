@@ -592,6 +592,15 @@ class Case:
         if first and "feedback" in first:
             self.feedback(-1, *first["feedback"])
 
+    def rate_error(self, rng):
+        """Two band 0 samples 4 cycles apart, which set the rate error in STATUS."""
+        edge = self.free + 24
+        self.band(edge, 0, pack(*rng.integers(-20000, 20000, 2)))
+        self.band(edge + 4, 0, pack(*rng.integers(-20000, 20000, 2)))
+        self.read(REG_STATUS, status(rate0=1), not_before=edge + 20)
+        self.drain()
+        return status(rate0=1)
+
     def drain(self):
         """Wait until the samples of the segment are through and no setting can meet their mixing."""
         last = max((stim[0] for stim in self.seg.stim), default=0)
@@ -1491,11 +1500,7 @@ def make_core_reset_edge():
     refused = 0
 
     def rate_error():
-        edge = case.free + 24
-        case.band(edge, 0, pack(*rng.integers(-20000, 20000, 2)))
-        case.band(edge + 4, 0, pack(*rng.integers(-20000, 20000, 2)))
-        case.read(REG_STATUS, status(rate0=1), not_before=edge + 20)
-        case.drain()
+        case.rate_error(rng)
 
     def completed_capture():
         capture_edge = case.slot(case.free + 80)
@@ -1566,12 +1571,7 @@ def make_core_reset_read():
     case.read(REG_REFUSED, refused)
 
     def rate_error():
-        edge = case.free + 24
-        case.band(edge, 0, pack(*rng.integers(-20000, 20000, 2)))
-        case.band(edge + 4, 0, pack(*rng.integers(-20000, 20000, 2)))
-        case.read(REG_STATUS, status(rate0=1), not_before=edge + 20)
-        case.drain()
-        return status(rate0=1)
+        return case.rate_error(rng)
 
     def frequency():
         word = int(rng.integers(1, 1 << 32))
