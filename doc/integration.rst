@@ -169,7 +169,7 @@ port path                                  ends slack at SS
 ==== ===================================== ==== ===========
 R0   tap to lane 0 ``c_op``                24   +417.9 ps
 R1   entry to ``corr_rd_data``             40   +101.0 ps
-R2   entry to ``save_rd_data``             40   +246.3 ps
+R2   entry to ``save_rd_data``             40   +246.4 ps
 R3   entry to ``axi_rd_data``              40   +230.8 ps
 W0   ``u_corr`` to storage                 42   +395.5 ps
 W1   ``u_ctrl``, ``u_setstore`` to storage 70   +164.4 ps

@@ -17,22 +17,24 @@ negative cases, four-state run, register file report, Liberty arc check) pass.
 `signoff run --release` gives SIGNOFF PASS as well, and signoff/pending is empty. The
 layout is r10's clean rebuild with the clock balance stage after routing, which brought
 `clk` within its insertion and skew targets at SS (runs/r11_clock_balance.rst). Commits
-after 0622922 change tests, documents and run records only.
+after 0622922 change tests, documents, run records and the picture target
+(`make flavor-picture`), nothing that a stage of the layout reads.
 
 ## Targets and results
 
-Figures come from the sign-off run r11 at 0622922 (runs/r11_clock_balance.rst), which
-reran the stages after the ECO on the layout of the release run r10 (runs/r10_clean_signoff.rst,
-built from an empty folder by the flow of 704c645, whose stages up to the ECO have the same
-inputs at 0622922), judged by `signoff` with `--record` into runs/signoff.csv. The RTL is frozen at 21aa47c. `LANES` = 1. The design is flat, so the timing
-that `signoff` reports is the flat timing of the whole block.
+Figures come from the sign-off run r11 at 0622922 (runs/r11_clock_balance.rst), judged by
+`signoff` with `--record` into runs/signoff.csv. r11 reran the stages after the ECO on the
+layout of the release run r10 (runs/r10_clean_signoff.rst), which was built from an empty
+folder by the flow of 704c645, whose stages up to the ECO have the same inputs at 0622922.
+The RTL is frozen at 21aa47c. `LANES` = 1. The design is flat, so the timing that
+`signoff` reports is the flat timing of the whole block.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 °C, OCV 5%, extracted | 941.176 ps | setup +12.8 ps at SS, +261.2 ps at TT, +322.5 ps at FF, both modes | signoff, r11 |
 | hold | 0 ps, 8 ps uncertainty | +18.0 ps at SS, +12.7 ps at TT, +6.1 ps at FF, both modes | signoff, r11 |
-| slew, capacitance, port buffers | Liberty's limits, a buffer at each port | pass (worst slew 312.2 ps at SS in the flow's extraction against 320 ps); 120 port buffers | signoff electrical, r10 |
-| cells | about 50,000 placed (`LANES` 1 to 3) | 70,497 after routing, taps, fill and macros aside (61,909 synthesised) | signoff size, r10 |
+| slew, capacitance, port buffers | Liberty's limits, a buffer at each port | pass (worst slew 312.2 ps at SS in the flow's extraction against 320 ps, r10); 120 port buffers | signoff electrical, r11 |
+| cells | about 50,000 placed (`LANES` 1 to 3) | 70,497 after routing, taps, fill and macros aside (61,909 synthesised) | signoff size, r11 |
 | utilization at start | 50% | 49.3% at the floorplan; 48.5% of the free core after routing, fill aside | r10 floorplan, final |
 | outline | 1.6:1 east-west, at most 25,275 µm² | 200.88 × 125.82 µm (1.60:1), 25,275 µm² | signoff goals, r10 |
 | update of all taps | 16,500 cycles | 8,226 (8 taps) | bench workload |
@@ -41,8 +43,8 @@ that `signoff` reports is the flat timing of the whole block.
 | coverage, lines / branches | 90% | 99.5% / 99.4% | signoff coverage, r11 |
 | mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | signoff mutants, r11 |
 | SLVT share | at most 28% of cells | 7 of 70,497 cells (0.01%), all clock cells; one RVT clock gate | `check_vt_share.py`, r11 final |
-| pins by edge, macro orientation, fence, routing layers, chains | the plan's floorplan | 116 of 116 items pass on the final database | floorplan check, r10 final |
-| register file | area, slack per read port, overflow over its region | R0 to R3 +417.9, +101.0, +246.3, +230.8 ps at SS; 0 overflow over the fence (doc/integration.rst) | `make rf-final`, r10 |
+| pins by edge, macro orientation, fence, routing layers, chains | the plan's floorplan | 116 of 116 items pass on the final database | floorplan check, r11 final |
+| register file | area, slack per read port, overflow over its region | R0 to R3 +417.9, +101.0, +246.4, +230.8 ps at SS; 0 overflow over the fence (doc/integration.rst) | `make rf-final`, r11 |
 | insertion delay, SS, extracted | 350 ps (`clk`), 420 ps (`axi_clk`) | 344.2 ps and 318.7 ps (r10: 357.7 ps for `clk`, missed) | clock report, r11 |
 | skew, SS and FF, extracted | 80 ps per domain | `clk` 73.7 ps at SS, 58.2 ps at FF; `axi_clk` 14.0 and 7.8 ps (r10: 99.9 ps for `clk` at SS, missed) | clock report, r11 |
 | scan shift, eight chains | every chain shifts | 8 of 8 pass on the final netlist, and the four broken netlists fail | `make scan-sim`, r11 |
@@ -87,10 +89,11 @@ Closed:
   broken view.
 - Register file report on the final database with sign-off's SS parasitics, in `make
   signoff`, with its section check.
-- CI: `.ci/run` runs `make ci`, which passed from a clean clone of 704c645 with an empty
-  HOME in 28 minutes while two `signoff` runs shared the machine (32 minutes at 7280407
-  beside a 14-thread route). The 20 minutes that CI aims at were not shown on a quiet
-  machine.
+- CI: `.ci/run` runs `make ci`. The CI run of e0b4693 passed in 20 minutes (1,197 s). A
+  clean clone of 59f1173 with an empty HOME passed in 25 minutes (1,499 s) on this machine
+  with nothing else running, of which placement took 1,066 s. The 20 minutes that CI aims
+  at are therefore not met here, because global placement, which the statement of work
+  asks for in CI, is shared with the layout flow and was left as it is.
 
 Open:
 
