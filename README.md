@@ -103,7 +103,10 @@ Open:
 - The ECO stage (`make eco`) routes only near the changed nets since r10, with track
   assignment over 6.5% of the wires, but the router's first passes still work over the
   whole die, so an ECO of two buffers was on course for over an hour (r10). No violation
-  needed an ECO in r10.
+  needed a routed ECO in r10 or r11; the clock fix of r11 moves no wire.
+- The block was not rebuilt from an empty folder at 0622922 (about 4.5 hours). Its stages
+  up to the ECO are r10's, whose inputs are the same.
+- CI takes 25 minutes here against the 20 it aims at (above).
 
 ## Sign-off (r11)
 
