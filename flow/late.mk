@@ -13,7 +13,7 @@ ECO_SLOW_MARGIN  := $(if $(filter 1,$(ECO_REPAIR)),5,0)
 ECO_SPEF_SLOW    ?=
 ECO_SPEF_FAST    ?=
 
-.PHONY: tree cts hold grt route eco balance eco-wires clock-report clock-report-test
+.PHONY: tree cts hold grt route eco balance eco-wires clock-report clock-report-test route-drc
 
 # STAGES
 # As in the placement stages: name, output, script, inputs, and a time limit in seconds. A stage
@@ -113,3 +113,15 @@ clock-report-test: $(PNR_DIR)/3_repair.odb
 		$(PNR_OPENROAD) $(PNR_SCRIPTS)/clock_report.tcl > $(PNR_LOGS)/clock_report_test.log 2>&1; then \
 		echo "clock_report.tcl passed a database without a clock tree"; exit 1; fi
 	grep -E '^clk +SS .* FAIL' $(PNR_REPORTS)/3_repair_clock.rpt
+
+# Router markers that a fresh session finds on the routed database.
+ROUTE_DRC_ODB    ?= $(PNR_DIR)/5_2_route.odb
+ROUTE_DRC_REPORT := $(PNR_REPORTS)/route_fresh_drc.rpt
+
+route-drc: $(ROUTE_DRC_ODB)
+	mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
+	DRC_ODB=$(ROUTE_DRC_ODB) DRC_REPORT=$(ROUTE_DRC_REPORT) \
+		timeout 3600 openroad -no_init -exit $(PNR_SCRIPTS)/route_drc.tcl > $(PNR_LOGS)/route_drc.log 2>&1 \
+		|| { tail -n 20 $(PNR_LOGS)/route_drc.log; exit 1; }
+	test -f $(ROUTE_DRC_REPORT) || { echo "no marker report"; exit 1; }
+	grep 'violation type' $(ROUTE_DRC_REPORT) | sort | uniq -c | sort -rn

@@ -153,6 +153,12 @@ What was not done
   the balance relies on the routed database. A tree built to the extraction's behaviour was
   not tried.
 - The stage works at SS alone and leaves FF to the clock report and sign-off.
+- The ECO stage was not changed. ``drt::check_drc`` in a fresh session on the routed database
+  (``make route-drc``) reports 789 markers (544 ``Lef58EolKeepOut``, 154 metal spacing, 45
+  corner spacing, 38 ``Lef58SpacingEndOfLine``, 7 minimum width, 1 short), where the router
+  ended with none and sign-off's DRC and routing checks pass. These are likely what the ECO
+  router's first pass worked on over the whole die in r10. Why a fresh session sees them
+  was not traced.
 - ``make signoff`` ran on the r10 build folder. Every stage up to the ECO has the same inputs
   at this commit as in r10's clean rebuild (the stages follow their inputs' content), so they
   were not redone. The block was not rebuilt from an empty folder at this commit.

@@ -103,7 +103,12 @@ Open:
 - The ECO stage (`make eco`) routes only near the changed nets since r10, with track
   assignment over 6.5% of the wires, but the router's first passes still work over the
   whole die, so an ECO of two buffers was on course for over an hour (r10). No violation
-  needed a routed ECO in r10 or r11; the clock fix of r11 moves no wire.
+  needed a routed ECO in r10 or r11; the clock fix of r11 moves no wire. A likely cause was
+  found in r11: the router's own check in a fresh session (`make route-drc`) finds 789
+  markers on the routed database, which the router left with none and sign-off's DRC
+  passes (544 end-of-line keep-out, 154 metal spacing, 45 corner spacing, 38 end-of-line
+  spacing, 7 minimum width, 1 short). An ECO session meets them in every tile of its first
+  pass. Why a fresh session sees them was not traced.
 - The block was not rebuilt from an empty folder at 0622922 (about 4.5 hours). Its stages
   up to the ECO are r10's, whose inputs are the same.
 - CI takes 25 minutes here against the 20 it aims at (above).
