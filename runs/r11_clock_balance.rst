@@ -15,22 +15,22 @@ We timed each of the 7,107 ``clk`` registers at SS on the r10 hold-stage databas
 and on the routed one (the clock report's extraction). Extraction moved the arrivals by −43 to
 +2 ps, with a median of −30 ps, and not evenly:
 
-================================== ============ ============ ======
-branch                             estimate     extracted    shift
-================================== ============ ============ ======
-``clock_gate_57`` (correlator)     293.3 ps     257.8 ps     −35.5
-``clock_gate_37`` (coef 560..579)  355.2 ps     357.7 ps     +2.5
-all registers, earliest to latest  292.9..366.4 257.8..357.7
-skew                               73.5 ps      99.9 ps
-================================== ============ ============ ======
+=============================================== ============ ============ ======
+register                                        estimate     extracted    shift
+=============================================== ============ ============ ======
+``u_corr.acc_imag[10]`` (``clock_gate_57``)     292.9 ps     257.9 ps     −35.0
+``u_eq.u_rf.coef[573]`` (``clock_gate_37``)     355.3 ps     357.7 ps     +2.4
+all registers, earliest to latest               292.9..366.4 257.8..357.7
+skew                                            73.5 ps      99.9 ps
+=============================================== ============ ============ ======
 
 The two ends of the spread sit behind clock gates. The feed of ``clock_gate_37`` was routed
 longer than estimated: ``clkbuf_leaf_6_clk_root`` drives 27.9 fF after routing against 15.7 fF
 estimated, and the wire to the gate's ``CLK`` takes 15.5 ps against 2.8 ps. The correlator's
 gate drives a lighter net than estimated (slew 83.8 against 108.2 ps at its output), so its
-branch came 35 ps early. Both ends are single gated branches, so the tree as a whole was
-sound, and rebuilding it would have cost a full route with no assurance that the routed
-wires would follow the estimate better.
+branch came 35 ps early. Both ends are gated branches that moved as a group, so a change at
+their gates serves each of them. Rebuilding the tree would have cost a full route with no
+assurance that the routed wires would follow the estimate better.
 
 Fix
 ---
