@@ -91,7 +91,7 @@ Closed:
   signoff`, with its section check.
 - CI: `.ci/run` runs `make ci`. The CI run of e0b4693 passed in 20 minutes (1,197 s). A
   clean clone of 59f1173 with an empty HOME passed in 25 minutes (1,499 s) on this machine
-  with nothing else running, of which placement took 1,066 s. The 20 minutes that CI aims
+  with nothing else running, of which placement took 1,066 s, and one of 90f530f in 1,463 s. The 20 minutes that CI aims
   at are therefore not met here, because global placement, which the statement of work
   asks for in CI, is shared with the layout flow and was left as it is.
 
