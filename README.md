@@ -17,8 +17,8 @@ negative cases, four-state run, register file report, Liberty arc check) pass.
 `signoff run --release` gives SIGNOFF PASS as well, and signoff/pending is empty. The
 layout is r10's clean rebuild with the clock balance stage after routing, which brought
 `clk` within its insertion and skew targets at SS (runs/r11_clock_balance.rst). Commits
-after 0622922 change tests, documents, run records and the picture target
-(`make flavor-picture`), nothing that a stage of the layout reads.
+after 0622922 change tests, documents, run records and two report targets
+(`make flavor-picture`, `make route-drc`), nothing that a stage of the layout reads.
 
 ## Targets and results
 
