@@ -224,7 +224,9 @@ Other targets: `make lint`, `make bench`, `make lanes` (top-level bench at `LANE
 3), `make refused`, `make synth`, `make synth-timing`, `make floorplan-check`,
 `make clock-report`, `make slew-compare` (global-route slew against extraction), `make
 spef-compare` (the flow's extraction against sign-off's), `make final-check-test`,
-`make gds-check-test`, `make views-check-test`.
+`make gds-check-test`, `make views-check-test`, `make worst-paths`, `make flavor-picture`
+(the final layout with the cells that are not LVT ringed), `make route-drc` (the router's
+check in a fresh session on the routed database).
 
 ## Tools
 
