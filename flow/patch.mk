@@ -34,8 +34,10 @@ base: $(BASE_VERDICT)
 # and routes the nets that it changed (clip_patch.tcl). The base database joins the stamp by
 # content, so a base rebuilt alike leaves the patch as it is.
 PATCH_ODB    := $(PNR_DIR)/6_1_patch.odb
+PATCH_ROUTED := $(PNR_DIR)/6_1_patch_route.odb
 PATCH_REPORT := $(PNR_REPORTS)/6_1_patch.rpt
-PATCH_INPUTS := $(PNR_SCRIPTS)/patch_route.tcl $(PNR_SCRIPTS)/flavors.tcl \
+PATCH_INPUTS := $(PNR_SCRIPTS)/patch_route.tcl $(PNR_SCRIPTS)/patch_fix.tcl \
+	$(PNR_SCRIPTS)/eco_session.tcl $(PNR_SCRIPTS)/flavors.tcl \
 	$(BASE_FLOW)/6_final.odb $(BASE_FLOW)/scan_chains.txt $(PNR_SDC_FILES)
 
 $(PNR_STAMPS)/patch.sha: $(BASE_VERDICT) FORCE
@@ -47,11 +49,17 @@ $(PATCH_ODB) $(PNR_DIR)/scan_chains.txt &: $(PNR_STAMPS)/patch.sha
 	start=$$(date +%s); \
 	timeout $(PATCH_LIMIT) env PATCH_BASE=$(BASE_FLOW)/6_final.odb \
 		PATCH_CHAINS=$(BASE_FLOW)/scan_chains.txt PATCH_CHAINS_OUT=$(PNR_DIR)/scan_chains.txt \
-		PATCH_REPORT=$(PATCH_REPORT) PATCH_OUT=$(PATCH_ODB) \
+		PATCH_REPORT=$(PATCH_REPORT) PATCH_OUT=$(PATCH_ROUTED) \
 		$(PNR_OPENROAD) $(PNR_SCRIPTS)/clip_patch.tcl > $(PNR_LOGS)/patch.log 2>&1 \
-		|| { tail -n 30 $(PNR_LOGS)/patch.log; rm -f $(PATCH_ODB); exit 1; }; \
+		|| { tail -n 30 $(PNR_LOGS)/patch.log; rm -f $(PATCH_ROUTED) $(PATCH_ODB); exit 1; }; \
 	echo "patch $$(( $$(date +%s) - start )) s" >> $(PNR_LOGS)/times.txt
-	grep -E '^(Patch|Route):' $(PNR_LOGS)/patch.log
+	start=$$(date +%s); \
+	timeout $(PATCH_LIMIT) env PATCH_ROUTED=$(PATCH_ROUTED) PATCH_REPORT=$(PATCH_REPORT) \
+		PATCH_FIX_REPORT=$(PNR_REPORTS)/6_1_patch_fix_drc.rpt PATCH_OUT=$(PATCH_ODB) \
+		$(PNR_OPENROAD) $(PNR_SCRIPTS)/patch_fix.tcl > $(PNR_LOGS)/patch_fix.log 2>&1 \
+		|| { tail -n 30 $(PNR_LOGS)/patch_fix.log; rm -f $(PATCH_ODB); exit 1; }; \
+	echo "patch_fix $$(( $$(date +%s) - start )) s" >> $(PNR_LOGS)/times.txt
+	grep -E '^(Patch|Route|Fix):' $(PNR_LOGS)/patch.log $(PNR_LOGS)/patch_fix.log
 
 patch: $(PATCH_ODB)
 
