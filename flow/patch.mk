@@ -5,7 +5,7 @@ BASE_VERDICT := build/base/verdict.txt
 BASE_LOG     := build/base/signoff.log
 PATCH_LIMIT  ?= 3600
 
-.PHONY: base patch patch-drc
+.PHONY: base patch patch-drc patch-fix-test
 
 # RELEASE 1.0.1 LAYOUT
 # The layout of release 1.1 is release 1.0.1's signed-off layout with a functional patch. The
@@ -76,3 +76,20 @@ patch-drc: $(BASE_VERDICT)
 	test -f $(PATCH_DRC_REPORT) || { echo "no marker report"; exit 1; }
 	markers=$$(grep -c 'violation type' $(PATCH_DRC_REPORT) || true); \
 	echo "router markers on the base in the patch session: $$markers"; [ "$$markers" -eq 0 ]
+
+# The second router pass must fail when it changes more nets outside the patch than allowed.
+# With no allowance it runs on a copy of the patch list and writes no database.
+PATCH_FIX_TEST := $(PNR_DIR)/patch_fix_test
+
+patch-fix-test: $(PATCH_ODB)
+	rm -rf $(PATCH_FIX_TEST)
+	mkdir -p $(PATCH_FIX_TEST)
+	grep -v '^fix_' $(PATCH_REPORT) > $(PATCH_FIX_TEST)/patch.rpt
+	if timeout $(PATCH_LIMIT) env PATCH_FIX_ALLOWANCE=0 PATCH_ROUTED=$(PATCH_ROUTED) \
+		PATCH_REPORT=$(PATCH_FIX_TEST)/patch.rpt PATCH_FIX_REPORT=$(PATCH_FIX_TEST)/drc.rpt \
+		PATCH_OUT=$(PATCH_FIX_TEST)/patch.odb \
+		$(PNR_OPENROAD) $(PNR_SCRIPTS)/patch_fix.tcl > $(PATCH_FIX_TEST)/patch_fix.log 2>&1; then \
+		echo "the second router pass passed with no allowance"; exit 1; fi
+	grep -E '^Fix:' $(PATCH_FIX_TEST)/patch_fix.log
+	grep -q 'other nets changed (allowed 0)' $(PATCH_FIX_TEST)/patch_fix.log
+	test ! -f $(PATCH_FIX_TEST)/patch.odb

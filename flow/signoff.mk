@@ -1,7 +1,7 @@
 SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_ARGS ?= -j 8
 
-.PHONY: signoff signoff-run signoff-targets signoff-clocks rf-final rf-report-test slew-compare spef-compare worst-paths
+.PHONY: netlist-sim netlist-sim-test signoff signoff-run signoff-targets signoff-clocks rf-final rf-report-test slew-compare spef-compare worst-paths
 
 # TARGETS THE COMMAND DOES NOT MEASURE
 # Outline, pin sides, macros, utilization and taps from the final database, insertion delay and
@@ -24,6 +24,28 @@ signoff-clocks:
 # verdict is its last line, and only SIGNOFF PASS is signed off.
 signoff-run: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+
+# NETLIST SIMULATION
+# The command's rtl check gives different verdicts on netlists of one synthesis (signoff/pending),
+# so the testbench's clip and workload runs on the final netlist under Icarus stand in for it.
+# The base's netlist lacks the flag and must fail the clip run.
+NETLIST_SIM_BUILD ?= build/netlist-sim
+NETLIST_SIM_RUNS  ?= clip workload
+
+netlist-sim: $(SCAN_NETLIST)
+	NETLIST_BUILD=$(NETLIST_SIM_BUILD)/final tests/netlist/run.sh $(SCAN_NETLIST) $(NETLIST_SIM_RUNS)
+
+netlist-sim-test: $(BASE_VERDICT)
+	mkdir -p $(NETLIST_SIM_BUILD)/base
+	NETLIST_DB=$(BASE_FLOW)/6_final.odb NETLIST_OUT=$(NETLIST_SIM_BUILD)/base/libeccio_duc.v \
+		openroad -no_init -exit -threads 4 flow/scripts/write_netlist.tcl \
+		> $(NETLIST_SIM_BUILD)/base/write_netlist.log 2>&1 \
+		|| { tail -n 20 $(NETLIST_SIM_BUILD)/base/write_netlist.log; exit 1; }
+	if NETLIST_BUILD=$(NETLIST_SIM_BUILD)/base tests/netlist/run.sh \
+		$(NETLIST_SIM_BUILD)/base/libeccio_duc.v clip > $(NETLIST_SIM_BUILD)/base/run.txt; then \
+		echo "the clip run passed on the base's netlist, which lacks the flag"; exit 1; fi
+	cat $(NETLIST_SIM_BUILD)/base/run.txt
+	grep -q '^NETLIST FAIL runs failed on the netlist: clip' $(NETLIST_SIM_BUILD)/base/run.txt
 
 # REGISTER FILE REPORT
 # The final report is timed with the parasitics that the sign-off run extracted at SS, so it
@@ -91,7 +113,8 @@ worst-paths: $(PNR_DIR)/6_final.odb
 	done
 
 # Each part runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_PARTS = gds views views-check signoff-targets signoff-clocks scan-sim scan-sim-test xprop signoff-run \
+SIGNOFF_PARTS = gds views views-check signoff-targets signoff-clocks scan-sim scan-sim-test xprop \
+	netlist-sim netlist-sim-test signoff-run \
 	rf-final rf-report-test
 
 signoff:
