@@ -21,8 +21,9 @@ signoff-clocks:
 
 # SIGN-OFF
 # Every check of the command in both modes, after the project's own scripts. The command's
-# verdict is its last line, and only SIGNOFF PASS is signed off.
-signoff-run: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
+# verdict is its last line, and only SIGNOFF PASS is signed off. equiv, size and gatesim read
+# the synthesis of this commit's RTL, which no stage of the patched layout builds.
+signoff-run: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
 # NETLIST SIMULATION
