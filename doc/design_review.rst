@@ -202,8 +202,9 @@ not the findings 15 to 19 of the table above.
        build folder (``make base``), and the patch reads its final database. ``rtl/`` holds
        the new RTL, which ``equiv`` and ``rtl`` compare with the patched layout.
      - the base's sign-off figures against r11's, and the ``frozen`` check with the base as
-       start (r14)
-     - see r14
+       start (r14, r15)
+     - passes (r15): the base, built from an empty folder, has r11's figures, and frozen
+       passes with placement, pins, pin order and outline kept
    * - 16
      - The clear of bit 10 needs a fourth ``axi_clk`` clear register besides the ``clk``
        flag. A new register on the nearest chain or leaf can mix domains on a chain, unbalance
@@ -214,8 +215,9 @@ not the findings 15 to 19 of the table above.
        the RTL gates alike (``out_iq[0]`` for the flag, ``status_clear_pulse[0]`` for the
        clear bit). ``clock_tree`` is not kept in the frozen check.
      - floorplan check (chains, domains, balance), scan shift with the new lengths,
-       ``equiv`` and ``rtl``, clock report of both domains at SS and FF (r14)
-     - see r14
+       ``equiv`` and ``rtl``, clock report of both domains at SS and FF (r14, r15)
+     - passes (r15), except ``rtl``, which stays open with a 'tool:' reason; the clip and
+       workload runs on the final netlist (``make netlist-sim``) stand in for it
    * - 17
      - Fixing the fresh-session router markers on the routed database counts every touched
        net against the frozen start, and fixing them in the route stage's scripts changes
@@ -225,9 +227,13 @@ not the findings 15 to 19 of the table above.
        (``eco_session.tcl``, ``eco_drc.tcl``, read by no base stage) counts only markers found
        with the tiles at two offsets. The patch route holds every other net as fixed shapes,
        so it meets none of them.
-     - ``make patch-drc`` on the unchanged base: 0 (27 minutes, r14), 1 on a
-       copy with a short; the nets-rerouted check, seen to fail with a net left off its list
-     - passes; the patch route's own corner spacing fails (r14)
+     - ``make patch-drc`` on the unchanged base: 0 (r14, and r15 on a base built from an
+       empty folder), 1 on a copy with a short; the first pass's nets-rerouted check, seen
+       to fail with a net left off its list (r14); the second router pass
+       (``patch_fix.tcl``), which repairs the corner spacing that the first pass leaves
+       against its held neighbours, with its allowance check seen to fail at 0
+       (``make patch-fix-test``, r15)
+     - passes (r15): sign-off's routing and drc pass on the patched layout
    * - 18
      - A clear handshaken at edge h acts in the core at h+1. A word that clips at h sets the
        flag at h and would be cleared at h+1, unseen by any read.
@@ -242,5 +248,6 @@ not the findings 15 to 19 of the table above.
      - serious
      - Release 1.0.1 is 1d96831, whose layout inputs equal 0622922's and whose ``make
        signoff`` passed from an empty folder. The base is built from it.
-     - the base's clean run and its figures (r12)
-     - open: the clean run did not finish (r12); the base of r14 is r11's build
+     - the base's clean run and its figures (r15)
+     - passes (r15): ``make base`` from an empty folder gave SIGNOFF PASS with r11's
+       figures

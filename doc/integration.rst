@@ -4,9 +4,11 @@ Integration notes
 Libeccio-DUC is delivered as one flat ASAP7 hard macro, ``libeccio_duc``, for eight
 instances on the SoC, one per transmit antenna. These notes give what the SoC needs to
 place, clock, reset, test and power each instance. The ports and registers are specified
-in the Libeccio-DUC interface. Every figure below comes from the sign-off run r14 of release
-1.1, which patched the clip flag (``STATUS`` bit 10) into the layout of release 1.0.1 (run r11)
-without moving a cell.
+in the Libeccio-DUC interface. Every figure below comes from the run r15 of release 1.1,
+which patched the clip flag (``STATUS`` bit 10) into the layout of release 1.0.1 without
+moving a cell. The patch added 19 cells and routed 102 nets again: 77 of the 79 that it
+changed or laid a cell under, and 25 neighbours that its second router pass moved for corner
+spacing. Every other wire, cell and pin is that of release 1.0.1.
 
 Views
 -----
@@ -89,7 +91,7 @@ Clocks
   =========== ====== ========= =============== ======= ==========================
 
   The insertion delay is the latest register clock pin's, and the skew the spread between
-  the latest and the earliest, on the flow's extraction of the patched database (r14). The
+  the latest and the earliest, on the flow's extraction of the patched database (r15). The
   AXI leaf that took the new clear register was routed again, and its latest pin moved from
   318.7 to 332.0 ps at SS.
 - After routing, seven clock cells were moved to SLVT and one to RVT to bring ``clk`` within

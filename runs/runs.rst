@@ -33,9 +33,11 @@ r10   sign-off, make signoff (n)       704c645        +12.8    0          +4.2  
 r10   ECO of two buffers, stopped (o)  b32ab96        n/a      n/a        n/a    n/a        308   n/a        n/a
 r11   clock balance after routing (p)  d4c9426        +12.8    0          +18.0  n/a        n/a   n/a        70,497
 r11   sign-off, make signoff (q)       0622922        +12.8    0          +6.1   n/a        pass  8,981      70,497
-r12   clean run of 1d96831, stopped (r) 1d96831       n/a      n/a        n/a    n/a        n/a   n/a        n/a
+r12   clean run, stopped (r)           1d96831        n/a      n/a        n/a    n/a        n/a   n/a        n/a
 r14   patch, first sign-off (s)        da64dd0        −7.5     −21.5      n/a    n/a        fail  n/a        70,516
 r14   patch, sign-off (t)              a72da5b        +13.1    0          +6.4   n/a        fail  8,984      70,516
+r15   base from empty folder (u)       1d96831        +12.8    0          +6.1   n/a        pass  8,981      70,497
+r15   patch, make signoff (v)          9edb679        +13.1    0          +6.4   n/a        pass  8,984      70,516
 ===== ================================ ============== ======== ========== ====== ========== ===== ========== ========
 
 (a) The RTL of f3f4435, where ``LANES`` was 2, with the flow scripts of e739479.
@@ -84,6 +86,11 @@ r14   patch, sign-off (t)              a72da5b        +13.1    0          +6.4  
     over 51 nets with 0 router markers. ``signoff`` failed in lvs (a held M2 wire over the new
     flag register) and in slack (4 endpoints at SS, the flag's wire on ``axi_edge_next_reg``).
 (t) The patch with both fixed; ``signoff`` failed in rtl, routing and drc (runs/r14_clip_patch.rst).
+(u) ``make base`` from an empty build folder on a new machine: release 1.0.1's own ``make
+    signoff`` in its checkout, SIGNOFF PASS with r11's figures; the project's clean run of
+    release 1.0.1 (runs/r15_release_1_1.rst).
+(v) The patch with its second router pass on that base, and ``make signoff``. Sign-off's
+    routing and drc pass; rtl stays open with a 'tool:' reason.
 
 Hold is judged only after the clock tree, and DRC only after routing. Cell counts exclude
 the 2,810 tap cells, and from r07 on the five macros too.
