@@ -100,10 +100,11 @@ since the first pass left most cells without access points::
 The 25 other nets are the neighbours named in r14's 28 markers. The stage took 394 s. The
 pass may change at most 40 nets outside the patch (``PATCH_FIX_ALLOWANCE``): r14's markers
 named 25 neighbours, and the allowance leaves room for a neighbour's neighbour while still
-failing a pass that spreads over the window. Two of the 25 are clock nets, whose wires
-the pass put back unchanged in shape; they count as changed because their wire records were
-rewritten. ``make patch-fix-test`` runs the pass with no allowance on a copy of the patch list, and it
-failed as it must (377 s)::
+failing a pass that spreads over the window. Two of the 25 are clock nets. The pass puts
+back every clock wire whose shapes the route left alone (188 of 188), yet the wire records
+of these two still differ from the base's; the cause was not traced. ``make
+patch-fix-test`` runs the pass with no allowance on a copy of the patch list, and it failed
+as it must (377 s)::
 
     Fix: 3 patch nets and 25 other nets changed (allowed 0: _000163_ _000941_ ...
     Error: patch_fix.tcl, 235 second router pass: 25 other nets changed (allowed 0), unrouted , 0 markers
@@ -133,8 +134,7 @@ that part, after 2,625 s::
         open: rtl; not applicable: antenna, rebuilt, levels, faults, record
 
 equiv, size and gatesim read the synthesis of the release RTL (files.synth), which no stage
-of the patched layout builds. r14 had found it in a build folder that held an earlier layout
-of the new RTL. signoff-run now depends on it (9edb679), and ``make signoff`` ran again at
+of the patched layout builds. r14's build folder already held it from earlier work. signoff-run now depends on it (9edb679), and ``make signoff`` ran again at
 9edb679 after ``make synth`` (58 s)::
 
     SIGNOFF OPEN libeccio_duc (not signed off): 28 passed; open: rtl; not applicable:
@@ -193,8 +193,9 @@ placed database of release 1.0.1, same synthesis 1d96831    fail, 143 registers
                                                             (``coef_wdata[13]``,
                                                             ``freq0[13]``, ``u_corr`` ...)
 placed database of CI at 641a1d1                 1e1d696    fail, 112 registers
-                                                            (``freq0[31]``, ``u_corr`` ...
-                                                            and the 66 of ``u_hb0.u_hb3``)
+                                                            (``freq0[31]``, 42 of
+                                                            ``u_corr``, 33 of each
+                                                            band's ``u_hb3``)
 patched final database                           1e1d696    fail, the 66 of ``u_hb0.u_hb3``
 ================================================ ========== ==============================
 
@@ -202,9 +203,10 @@ The placed and final databases of release 1.0.1 hold one synthesis; the stages b
 repair timing, build the clock tree and route, and change no function, yet the check passes
 one and fails the other with ABC counterexamples at register boundaries. On the CI
 database, listing the two unpartnered registers as ``[[retimed]]`` changed nothing. The
-cause inside the check was not found, so the row in signoff/pending starts with 'tool:'. ``make netlist-sim`` stands in:
-it runs the testbench's ``clip`` and ``workload`` runs on the final netlist under Icarus, with
-cell models from the kit's Liberty, and must fail the clip run on the base's netlist.
+cause inside the check was not found, so the row in signoff/pending starts with 'tool:'.
+``make netlist-sim`` stands in: it runs the testbench's ``clip`` and ``workload`` runs on the
+final netlist under Icarus, with cell models from the kit's Liberty, and must fail the clip
+run on the base's netlist.
 
 What was not checked
 --------------------
