@@ -111,9 +111,9 @@ Closed:
   resynthesised RTL, gate-level simulation, scan shift with its negative cases, hand-off
   views with the Liberty arc check, and the register file report: see the targets above and
   the sign-off of r15.
-- CI: `.ci/run` runs `make ci`. A clean clone of 641a1d1 with an empty HOME passed in 644 s
-  (11 minutes) on this machine; the commits after it add sign-off targets, records and
-  documents, and change no file that CI reads but signoff/pending.
+- CI: `.ci/run` runs `make ci`. A clean clone of ec4c189 with an empty HOME passed in 696 s
+  (12 minutes) on this machine; the commits after it change only a run record and the
+  README.
 
 Open:
 
