@@ -213,6 +213,12 @@ These were found by tests, by unit benches or by reasoning, and are not fixed:
 - Three rules of the clip flag are not driven by the bench: a clear dropped because the AXI
   reset reaches the core at the edge after its handshake, a clear still pending when a core
   reset takes effect, and a `STATUS` write with address and data on different edges.
+- The second router pass of the patch counts two clock nets among the 25 other nets it
+  changed, although every clock wire whose shapes it left alone is put back (r15). Why
+  their wire records still differ was not traced.
+- `make netlist-sim`, which stands in for the rtl check, runs two of the bench's twelve
+  runs on the final netlist, because the workload alone takes 10 to 13 minutes under
+  Icarus.
 - The clip flag's clear register sits about 180 µm from the combiner, so `clip_n` crosses
   the block through one repeater on its way there (r14).
 - The halfband generator reproduces the specification's integers with reweighting settings
