@@ -50,6 +50,9 @@ module duc_ctrl #(
     output logic [1:0]  set_index,
     input  logic        set_done,
     output logic        engine_abort,
+    input  logic        update_rd_req,
+    input  logic        update_wr_req,
+    input  logic        save_rd_req,
 
     // COEFFICIENT FILE
     output logic        axi_rd_req,
@@ -128,14 +131,22 @@ module duc_ctrl #(
 
   // COMMAND STATE
   logic [3:0] start_delay;  // accepted command, h+1 to h+4
-  logic [2:0] abort_count;  // cycles until busy falls after an abort
+  logic [2:0] abort_count;  // cycles of an abort's wait still to run
   logic       aborting;
   logic       running;
   logic       engine_finished;
+  logic       engine_requests;
+  logic       abort_ended;
 
   assign aborting = abort_count != 3'd0;
   assign running = busy & ~aborting & ~abort_take;
-  assign engine_finished = running & (capture_done | capture_error | update_done | set_done);
+  assign engine_finished = busy & (capture_done | capture_error | update_done | set_done);
+
+  // An aborted engine keeps a coefficient request up until the file acknowledges it, which the
+  // commit rule can delay by up to 17 edges. Busy, and so the refusal of the next update,
+  // restore or coefficient write, lasts until that request is gone.
+  assign engine_requests = update_rd_req | update_wr_req | save_rd_req | restore_wr_req;
+  assign abort_ended = (abort_count == 3'd1) & ~engine_requests;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -147,7 +158,7 @@ module duc_ctrl #(
       if (start_take) begin
         busy <= 1'b1;
         busy_op <= cmd_op;
-      end else if (engine_finished || abort_count == 3'd1) begin
+      end else if (engine_finished || abort_ended) begin
         busy <= 1'b0;
         busy_op <= OP_IDLE;
       end
@@ -158,11 +169,12 @@ module duc_ctrl #(
         start_delay <= {start_delay[2:0], start_take};
       end
 
-      // Hold busy for 8 cycles after an abort, because the engines may need that long to
-      // return to idle.
-      if (abort_take && busy) begin
+      // The wait starts at the first abort only, and an engine that finishes ends it.
+      if (engine_finished) begin
+        abort_count <= 3'd0;
+      end else if (abort_take && busy && !aborting) begin
         abort_count <= 3'd7;
-      end else if (aborting) begin
+      end else if (aborting && (abort_count != 3'd1 || !engine_requests)) begin
         abort_count <= abort_count - 3'd1;
       end
     end
