@@ -359,12 +359,13 @@ module duc_axil #(
   end
 
   // CORE-SIDE REQUESTS
-  // Mask the requests to the core while axi_rst is asserted. After power-up these registers
-  // are unknown until the first axi_clk edge, and the core samples them once before that
-  // edge, right after its own reset ends.
-  assign reg_wr = reg_wr_pulse & ~axi_rst;
-  assign cmd = cmd_pulse & ~axi_rst;
-  assign status_clear = status_clear_pulse & {4{~axi_rst}};
+  // Register writes, commands and clears go to the core unmasked, because a handshake taken
+  // before the AXI reset reaches the slave has been answered OKAY and must be carried out.
+  // The core ignores them until the first axi_clk edge after its own reset. A coefficient
+  // request is masked, because its response is dropped by the reset.
+  assign reg_wr = reg_wr_pulse;
+  assign cmd = cmd_pulse;
+  assign status_clear = status_clear_pulse;
   assign coef_req = coef_request & ~axi_rst;
 
   // AXI RESET FOR THE BRIDGE
