@@ -19,7 +19,6 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 source constraints/libeccio_duc_common.tcl
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
-set axi_clock [at_mean_arrival axi_clk]
 
 # CORE PORTS
 set core_inputs [get_ports {rst_n s_axi_aresetn band0_* band1_* fb_* scan_in* scan_en test_mode}]
@@ -30,9 +29,11 @@ set_output_delay {*}$core_clock -max 4000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # AXI4-LITE
+# The SoC's bridge runs on the forwarded s_axi_aclk, so the AXI budgets count from that clock's
+# arrival at its own port, not from the AXI registers.
 set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid s_axi_aresetn_out}]
-set_input_delay {*}$axi_clock -max 4000 $axi_inputs
-set_input_delay {*}$axi_clock -min 0 $axi_inputs
-set_output_delay {*}$axi_clock -max 4000 $axi_outputs
-set_output_delay {*}$axi_clock -min 0 $axi_outputs
+set_input_delay -clock s_axi_aclk -max 4000 $axi_inputs
+set_input_delay -clock s_axi_aclk -min 0 $axi_inputs
+set_output_delay -clock s_axi_aclk -max 4000 $axi_outputs
+set_output_delay -clock s_axi_aclk -min 0 $axi_outputs
