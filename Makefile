@@ -114,7 +114,6 @@ FORCE:
 
 -include flow/pnr.mk
 -include flow/late.mk
--include flow/patch.mk
 -include flow/final.mk
 -include flow/scan.mk
 -include flow/signoff.mk

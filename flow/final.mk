@@ -1,8 +1,6 @@
 FINAL_LIMIT ?= 3600
 
-# Release 1.1 finishes the patched base. FINAL_INPUT = build/flow/5_4_balance.odb finishes a
-# layout of this commit's own RTL instead, which is not the release.
-FINAL_INPUT ?= $(PATCH_ODB)
+FINAL_INPUT ?= $(PNR_DIR)/5_4_balance.odb
 GDS_LIMIT   ?= 3600
 VIEWS_LIMIT ?= 3600
 GDS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
@@ -30,7 +28,7 @@ GDS_LIBRARIES := $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 GDS_ARGS = --top $(DESIGN) --via-lef $(FINAL_TECH_LEF) --allow-empty 'fakeram.*'
 
 .PHONY: final gds views views-check final-check-test gds-check-test views-sdc-test views-check-test \
-	flavor-picture patch-picture
+	flavor-picture
 
 # FINAL
 $(PNR_STAMPS)/final.sha: $(FINAL_INPUT) $(PNR_SDC_FILES) FORCE
@@ -219,16 +217,3 @@ flavor-picture: $(PNR_DIR)/6_final.odb
 		|| { tail -n 20 $(PNR_LOGS)/flavor_picture.log; exit 1; }
 	python3 $(PNR_SCRIPTS)/mark_cells.py $(PNR_REPORTS)/6_final_plain.png \
 		$(PNR_REPORTS)/6_final_flavors.txt $(FLAVOR_PICTURE)
-
-# The patched layout with the cells that the patch added ringed.
-PATCH_PICTURE ?= $(PNR_REPORTS)/6_final_patch.png
-
-patch-picture: $(PNR_DIR)/6_final.odb $(PATCH_REPORT)
-	mkdir -p $(PNR_LOGS) $(PNR_REPORTS) $(PNR_DIR)/xdg
-	chmod 700 $(PNR_DIR)/xdg
-	PICTURE_MARK=$(PATCH_REPORT) PICTURE_CELLS=$(PNR_REPORTS)/6_final_patch.txt \
-		PICTURE_BASE=$(PNR_REPORTS)/6_final_plain.png \
-		$(PNR_OPENROAD) $(PNR_SCRIPTS)/flavor_picture.tcl > $(PNR_LOGS)/patch_picture.log 2>&1 \
-		|| { tail -n 20 $(PNR_LOGS)/patch_picture.log; exit 1; }
-	python3 $(PNR_SCRIPTS)/mark_cells.py $(PNR_REPORTS)/6_final_plain.png \
-		$(PNR_REPORTS)/6_final_patch.txt $(PATCH_PICTURE)

@@ -69,11 +69,9 @@ $(eval $(call clock_report,cts,4_hold,slow,placement))
 $(eval $(call clock_report,cts,4_hold,fast,placement))
 $(eval $(call clock_report,route,5_4_balance,slow,extracted))
 $(eval $(call clock_report,route,5_4_balance,fast,extracted))
-$(eval $(call clock_report,patch,6_1_patch,slow,extracted))
-$(eval $(call clock_report,patch,6_1_patch,fast,extracted))
 CLOCK_REPORTS_CTS = $(PNR_REPORTS)/4_hold_clock_slow.rpt $(PNR_REPORTS)/4_hold_clock_fast.rpt
 CLOCK_REPORTS_BALANCE = $(PNR_REPORTS)/5_4_balance_clock_slow.rpt $(PNR_REPORTS)/5_4_balance_clock_fast.rpt
-CLOCK_REPORTS_ROUTE = $(PNR_REPORTS)/6_1_patch_clock_slow.rpt $(PNR_REPORTS)/6_1_patch_clock_fast.rpt
+CLOCK_REPORTS_ROUTE = $(CLOCK_REPORTS_BALANCE)
 
 tree: $(PNR_DIR)/4_1_tree.odb
 cts: $(PNR_DIR)/4_cts.odb

@@ -21,32 +21,27 @@ signoff-clocks:
 
 # SIGN-OFF
 # Every check of the command in both modes, after the project's own scripts. The command's
-# verdict is its last line, and only SIGNOFF PASS is signed off. equiv, size and gatesim read
-# the synthesis of this commit's RTL, which no stage of the patched layout builds.
+# verdict is its last line, and only SIGNOFF PASS is signed off.
 signoff-run: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
 # NETLIST SIMULATION
-# The command's rtl check gives different verdicts on netlists of one synthesis (signoff/pending),
-# so the testbench's clip and workload runs on the final netlist under Icarus stand in for it.
-# The base's netlist lacks the flag and must fail the clip run.
+# The testbench's clip and workload runs on the final netlist under Icarus, beside the command's
+# rtl check. A copy of the netlist whose clip flag flop has D tied low must fail the clip run.
 NETLIST_SIM_BUILD ?= build/netlist-sim
 NETLIST_SIM_RUNS  ?= clip workload
 
 netlist-sim: $(SCAN_NETLIST)
 	NETLIST_BUILD=$(NETLIST_SIM_BUILD)/final tests/netlist/run.sh $(SCAN_NETLIST) $(NETLIST_SIM_RUNS)
 
-netlist-sim-test: $(BASE_VERDICT)
-	mkdir -p $(NETLIST_SIM_BUILD)/base
-	NETLIST_DB=$(BASE_FLOW)/6_final.odb NETLIST_OUT=$(NETLIST_SIM_BUILD)/base/libeccio_duc.v \
-		openroad -no_init -exit -threads 4 flow/scripts/write_netlist.tcl \
-		> $(NETLIST_SIM_BUILD)/base/write_netlist.log 2>&1 \
-		|| { tail -n 20 $(NETLIST_SIM_BUILD)/base/write_netlist.log; exit 1; }
-	if NETLIST_BUILD=$(NETLIST_SIM_BUILD)/base tests/netlist/run.sh \
-		$(NETLIST_SIM_BUILD)/base/libeccio_duc.v clip > $(NETLIST_SIM_BUILD)/base/run.txt; then \
-		echo "the clip run passed on the base's netlist, which lacks the flag"; exit 1; fi
-	cat $(NETLIST_SIM_BUILD)/base/run.txt
-	grep -q '^NETLIST FAIL runs failed on the netlist: clip' $(NETLIST_SIM_BUILD)/base/run.txt
+netlist-sim-test: $(SCAN_NETLIST)
+	mkdir -p $(NETLIST_SIM_BUILD)/broken
+	python3 tests/netlist/break_clip.py $(SCAN_NETLIST) $(NETLIST_SIM_BUILD)/broken/libeccio_duc.v
+	if NETLIST_BUILD=$(NETLIST_SIM_BUILD)/broken tests/netlist/run.sh \
+		$(NETLIST_SIM_BUILD)/broken/libeccio_duc.v clip > $(NETLIST_SIM_BUILD)/broken/run.txt; then \
+		echo "the clip run passed on a netlist whose clip flag is tied low"; exit 1; fi
+	cat $(NETLIST_SIM_BUILD)/broken/run.txt
+	grep -q '^NETLIST FAIL runs failed on the netlist: clip' $(NETLIST_SIM_BUILD)/broken/run.txt
 
 # REGISTER FILE REPORT
 # The final report is timed with the parasitics that the sign-off run extracted at SS, so it
@@ -54,7 +49,7 @@ netlist-sim-test: $(BASE_VERDICT)
 # marker file after each pass from the second on (-1 follows iteration 1), and the report takes
 # the earliest.
 RF_SPEF    ?= $(SIGNOFF_OUT)/parasitics/SS.spef
-RF_MARKERS ?= $(BASE_FLOW)/reports/5_2_route_drc.rpt-1.rpt
+RF_MARKERS ?= $(PNR_REPORTS)/5_2_route_drc.rpt-1.rpt
 RF_REPORT  := $(PNR_REPORTS)/6_final_rf.rpt
 RF_ODB     := $(PNR_DIR)/6_final.odb
 

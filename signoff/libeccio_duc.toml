@@ -1,22 +1,14 @@
 include = "signoff/libeccio_duc.limits.toml"
 design = "design.json"
 
-# The layout's folder, which a run may name with -D flow_dir=FOLDER, and the folder of the
-# signed-off layout that release 1.1 patches.
+# The layout's folder, which a run may name with -D flow_dir=FOLDER.
 [vars]
 flow_dir = "build/flow"
-base_flow = "build/base/src/build/flow"
 
 [files]
 synth = "build/flow/1_synth.v"
 odb = "$flow_dir/6_final.odb"
 gds = "$flow_dir/6_final.gds"
-
-# PATCH
-[frozen]
-start = "$base_flow/6_final.odb"
-keep = ["placement", "pins", "pin_order", "outline"]
-reason = "release 1.1 is release 1.0.1's signed-off layout with the clip flag patched in; the clock tree gains the two new registers as sinks, so it is not kept"
 
 # MODES
 [[mode]]
