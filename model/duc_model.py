@@ -37,7 +37,8 @@ testbench should compare status and command answers only away from them:
   h + 6 + 16T.
 - Restore entry e is requested at h + 6 + 8e, or two edges after the previous commit if
   that is later. Outputs around a restore are compared only outside the transition.
-- An abort stops the running operation at h + 6, and busy falls at h + 7.
+- An abort stops the running operation at h + 6, and busy falls at h + 7, or at the edge
+  after the commit of a write that the operation had already requested, if that is later.
 - An AXI coefficient write is refused when busy is high before its request edge.
 - A capture clears capture_valid when busy rises.
 
@@ -341,9 +342,9 @@ class _Capture:
 
 
 class _Write:
-    __slots__ = ("port", "entry", "band", "value_i", "value_q", "request", "on_commit")
+    __slots__ = ("port", "entry", "band", "value_i", "value_q", "request", "on_commit", "operation")
 
-    def __init__(self, port, entry, band, value_i, value_q, request, on_commit=None):
+    def __init__(self, port, entry, band, value_i, value_q, request, on_commit=None, operation=None):
         self.port = port
         self.entry = entry
         self.band = band
@@ -351,6 +352,7 @@ class _Write:
         self.value_q = value_q
         self.request = request
         self.on_commit = on_commit
+        self.operation = operation
 
 
 class _Simulation:
@@ -565,9 +567,9 @@ class _Simulation:
                 write.on_commit(edge)
         self.pending_writes = remaining
 
-    def write_request(self, port, entry, value_i, value_q, edge, on_commit=None):
+    def write_request(self, port, entry, value_i, value_q, edge, on_commit=None, operation=None):
         band = entry // self.taps
-        self.pending_writes.append(_Write(port, entry, band, value_i, value_q, edge, on_commit))
+        self.pending_writes.append(_Write(port, entry, band, value_i, value_q, edge, on_commit, operation))
 
     # AXI REQUESTS
     def request(self, event, edge):
@@ -647,7 +649,11 @@ class _Simulation:
         elif operation.kind == "save":
             self.sets[operation.set_index] = None
 
+        # A write that the operation has requested still commits, and busy stays until it has.
         def finish(edge):
+            if any(write.operation is operation for write in self.pending_writes):
+                self.actions[edge + 1].append(finish)
+                return
             self.end_operation(operation, edge)
             if operation.kind == "capture":
                 self.capture_end_edge = edge
@@ -725,7 +731,7 @@ class _Simulation:
             on_commit = None
             if k == self.taps - 1:
                 on_commit = lambda commit_edge: self.update_committed(operation, commit_edge)
-            self.write_request("W0", band * self.taps + k, value_i, value_q, request_edge, on_commit)
+            self.write_request("W0", band * self.taps + k, value_i, value_q, request_edge, on_commit, operation)
 
         for k in range(self.taps):
             self.actions[edge + 24 + 1024 * (k + 1)].append(lambda request_edge, k=k: request(request_edge, k))
@@ -765,7 +771,7 @@ class _Simulation:
                 return
             value_i, value_q = values[entry]
             self.write_request("W1", entry, value_i, value_q, request_edge,
-                               lambda commit_edge: committed(commit_edge, entry))
+                               lambda commit_edge: committed(commit_edge, entry), operation)
 
         def committed(commit_edge, entry):
             if entry + 1 < self.entries:

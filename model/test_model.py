@@ -541,7 +541,7 @@ def test_update_hand_case():
     writes = [c for c in result.commits if c[3] == "W0"]
     assert [request for request, _, _, _ in writes] == [h + 24 + 1024 * (k + 1) for k in range(16)]
     assert result.update_end_edge == writes[-1][1] + 1
-    assert result.update_end_edge - h <= 16422
+    assert result.update_end_edge - h <= 16430
     assert result.status["busy"] == 0 and result.status["capture_valid"] == 1
 
 

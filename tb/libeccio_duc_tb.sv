@@ -20,6 +20,7 @@ module libeccio_duc_tb;
   localparam logic [7:0] OP_HANG_AW = 8'h17;
   localparam logic [7:0] OP_TAKE_READ = 8'h18;
   localparam logic [7:0] OP_TAKE_WRITE = 8'h19;
+  localparam logic [7:0] OP_BUSY_SWEEP = 8'h1A;
   localparam logic [7:0] OP_WAIT = 8'h20;
   localparam logic [7:0] OP_RESET = 8'h30;
   localparam logic [7:0] OP_FIRST_CYCLE = 8'h31;
@@ -146,6 +147,8 @@ module libeccio_duc_tb;
   bit r_allowed = 1'b0;
   bit r_hanging = 1'b0;
   bit w_ahead = 1'b0;              // a write request still running beside the script
+  bit w_ahead_answered = 1'b0;     // the bridge took a response to it
+  logic [1:0] w_ahead_resp = '0;
   bit r_ahead = 1'b0;              // a read request still running beside the script
   int r_ahead_edge = -1;           // edge_count at its handshake
   int r_ahead_axi = -1;            // axi_edge_count at its handshake
@@ -494,11 +497,80 @@ module libeccio_duc_tb;
   endtask
 
   // The script goes on to the next record at once, so a reset can start before this handshake.
-  task automatic write_ahead(input logic [11:0] addr, input logic [31:0] data, input int start, input int seq);
-    int write_edge;
-    int read_edge;
+  // With at_once set, bready is raised at the handshake and the response is taken at the first
+  // s_axi_aclk edge at which bvalid is high, up to the edge at which the bridge's own reset
+  // starts. The outcome is left for the record that takes the write.
+  task automatic write_ahead(input logic [11:0] addr, input logic [31:0] data, input int start, input bit at_once,
+                             input bit mark, input int seq);
+    int   write_edge;
+    int   read_edge;
+    int   cycles = 0;
+    bit   seen;
+    logic [1:0] resp;
+
+    w_ahead_answered = 1'b0;
+    w_ahead_resp = 'x;
     axi_request(1'b1, addr, data, 4'hF, 1'b0, '0, start, 1'b1, seq, write_edge, read_edge);
+    if (mark) mark_edge = write_edge;
+    if (at_once) begin
+      s_axi_bready = 1'b1;
+      while (s_axi_aresetn_out === 1'b1 && !w_ahead_answered && cycles < 64) begin
+        seen = (s_axi_bvalid === 1'b1);
+        resp = s_axi_bresp;
+        axi_tick();
+        cycles += 2;
+        if (seen) begin
+          w_ahead_answered = 1'b1;
+          w_ahead_resp = resp;
+        end
+      end
+      s_axi_bready = 1'b0;
+      b_allowed = 1'b0;
+    end
     w_ahead = 1'b0;
+  endtask
+
+  // STATUS reads at edges start, start + 4, ... with rready at once, until one returns busy 0.
+  // Every read up to edge held must return busy 1, and every read from edge deadline busy 0.
+  task automatic busy_sweep(input logic [11:0] addr, input int start, input int held, input int deadline,
+                            input int limit, input bit marked, input int seq);
+    int          write_edge;
+    int          read_edge;
+    int          last_busy = -1;
+    bit          idle = 1'b0;
+    bit          late = 1'b0;
+    logic [1:0]  rresp;
+    logic [31:0] rdata;
+
+    for (int edge_at = start; !idle && !late && edge_at <= start + limit; edge_at += 4) begin
+      axi_request(1'b0, '0, '0, '0, 1'b1, addr, edge_at, 1'b1, seq, write_edge, read_edge);
+      rresp = s_axi_rresp;
+      rdata = s_axi_rdata;
+      if (s_axi_rvalid !== 1'b1)
+        fail($sformatf("op %0d: no response to the read at edge %0d", seq, read_edge));
+      else if (rresp !== 2'd0)
+        fail($sformatf("op %0d: read at edge %0d answered %s", seq, read_edge, resp_name(rresp)));
+      s_axi_rready = 1'b1;
+      axi_tick();
+      s_axi_rready = 1'b0;
+      r_allowed = 1'b0;
+      if (rdata[0] === 1'b0) begin
+        idle = 1'b1;
+        if (marked)
+          $display("BUSY 0 first read at edge %0d, %0d cycles after the marked write", read_edge,
+                   read_edge - mark_edge);
+        if (marked && last_busy >= 0)
+          $display("BUSY 1 last read at edge %0d, %0d cycles after the marked write", last_busy,
+                   last_busy - mark_edge);
+        if (read_edge <= held)
+          fail($sformatf("op %0d: busy 0 at edge %0d, expected 1 up to edge %0d", seq, read_edge, held));
+      end else begin
+        last_busy = read_edge;
+        late = (read_edge >= deadline);
+        if (late) fail($sformatf("op %0d: busy 1 at edge %0d, expected 0 from edge %0d", seq, read_edge, deadline));
+      end
+    end
+    if (!idle && !late) fail($sformatf("op %0d: busy still 1 at edge %0d", seq, last_busy));
   endtask
 
   // A read presented after edge start - 2 beside the script. Its handshake is taken from arready
@@ -1043,7 +1115,9 @@ module libeccio_duc_tb;
               automatic logic [31:0] ahead_value = value;
               automatic int ahead_at = at;
               automatic int ahead_seq = seq;
-              write_ahead(ahead_addr, ahead_value, ahead_at, ahead_seq);
+              automatic bit ahead_at_once = flags[0];
+              automatic bit ahead_mark = flags[7];
+              write_ahead(ahead_addr, ahead_value, ahead_at, ahead_at_once, ahead_mark, ahead_seq);
             join_none
           end else begin
             axi_request(1'b1, addr, value, 4'hF, 1'b0, '0, at, flags[6], seq, write_edge, read_edge);
@@ -1103,18 +1177,30 @@ module libeccio_duc_tb;
 
         OP_TAKE_WRITE: begin
           wait (!w_ahead);
-          if (!b_allowed) fail($sformatf("op %0d: no write left hanging", seq));
-          for (int cycle = 0; cycle < limit && s_axi_bvalid !== 1'b1; cycle += 2) axi_tick();
-          if (s_axi_bvalid !== 1'b1) begin
-            fail($sformatf("op %0d: hanging write response lost", seq));
+          if (flags[3]) begin
+            if (flags[2] && w_ahead_answered)
+              fail($sformatf("op %0d: write %03h answered %s, expected no response", seq, addr,
+                             resp_name(w_ahead_resp)));
+            else if (!flags[2] && !w_ahead_answered)
+              fail($sformatf("op %0d: write %03h got no response", seq, addr));
+            else if (!flags[2])
+              check_write(seq, addr, w_ahead_resp, flags[5:4]);
           end else begin
-            check_write(seq, addr, s_axi_bresp, flags[5:4]);
-            s_axi_bready = 1'b1;
-            axi_tick();
-            s_axi_bready = 1'b0;
+            if (!b_allowed) fail($sformatf("op %0d: no write left hanging", seq));
+            for (int cycle = 0; cycle < limit && s_axi_bvalid !== 1'b1; cycle += 2) axi_tick();
+            if (s_axi_bvalid !== 1'b1) begin
+              fail($sformatf("op %0d: hanging write response lost", seq));
+            end else begin
+              check_write(seq, addr, s_axi_bresp, flags[5:4]);
+              s_axi_bready = 1'b1;
+              axi_tick();
+              s_axi_bready = 1'b0;
+            end
+            b_allowed = 1'b0;
           end
-          b_allowed = 1'b0;
         end
+
+        OP_BUSY_SWEEP: busy_sweep(addr, at, int'(value), int'(mask), limit, flags[7], seq);
 
         OP_WAIT: wait_axi_edge(at);
 

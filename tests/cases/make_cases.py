@@ -23,9 +23,9 @@ def set_lanes(lanes):
     CENTRE = 4 * lanes
     ENTRIES = 16 * lanes
     ID_VALUE = 0x4C440001 + (lanes << 8)
-    # An update takes at most 1,024 T + 38 cycles. The runs leave room for the 16,422 of
+    # An update takes at most 1,024 T + 46 cycles. The runs leave room for the 16,430 of
     # LANES = 2 at every lane count, so only LANES = 3 needs more.
-    UPDATE_SPAN = max(16422, 1024 * TAPS + 38)
+    UPDATE_SPAN = max(16430, 1024 * TAPS + 46)
 
 
 set_lanes(1)
@@ -70,6 +70,7 @@ OP_HANG_READ = 0x16
 OP_HANG_AW = 0x17
 OP_TAKE_READ = 0x18
 OP_TAKE_WRITE = 0x19
+OP_BUSY_SWEEP = 0x1A
 OP_WAIT = 0x20
 OP_RESET = 0x30
 OP_FIRST_CYCLE = 0x31
@@ -84,10 +85,14 @@ FIRST_READ = 0x01
 FIRST_WRITE = 0x02
 GARBAGE = 0x04
 AHEAD = 0x08
+AT_ONCE = 0x01
 
 # reads presented ahead of a core reset
 AFTER_RESET = 0x01
 OLD_OR_RESET = 0x04
+
+# writes taken beside the script
+NO_RESPONSE = 0x04
 
 # samples of the first cycle after a core reset
 FIRST_BAND0 = 0x01
@@ -221,6 +226,9 @@ class Case:
         self.quiet = []
         self.captures = []
         self.refusals = []
+        self.sweeps = []
+        self.held_writes = []
+        self.beside_edge = 0
         self.reset_seen = False
 
     @property
@@ -373,6 +381,58 @@ class Case:
         self.free += 4 + limit
         self.op(OP_TAKE_WRITE, f"take the waiting response of the write to {addr:03x}", flags=resp << 4, addr=addr,
                 limit=limit)
+
+    def write_beside(self, addr, value, edge, resp=OKAY, model=True, mark=False, note=""):
+        """A write at an exact edge that runs beside the script. The bridge takes its response at
+        once, up to the edge at which its own reset starts, and take_beside checks it. With model
+        unset the write is not carried out, so the model does not see it."""
+        if edge & 1:
+            raise ValueError(f"{self.name}: handshake edge {edge} is odd")
+        self.beside_edge = edge
+        if model and addr == REG_COMMAND:
+            code = value & 7
+            name = OP_NAMES.get(code, code)
+            self.seg.add(edge, PRIORITY_REQUEST, "command", (edge, name, (value >> 4) & 1, (value >> 8) & 3),
+                         self.answer_check(edge, name, resp))
+        elif model and addr == REG_STATUS and resp == OKAY:
+            self.seg.add(edge, PRIORITY_REQUEST, "clear_status", (edge,) + clear_bits(value))
+        elif model and addr in REG_NCO_FREQ and resp == OKAY:
+            band = REG_NCO_FREQ.index(addr)
+            self.quiet.append((self.seg, "frequency", band, edge, 0))
+            self.seg.add(edge, PRIORITY_SETTING, "set_freq", (band, value))
+        elif model and addr >= REG_COEF[0]:
+            half, entry = divmod((addr - REG_COEF[0]) // 4, 0x80)
+            if resp == OKAY:
+                self.quiet.append((self.seg, "coefficient", entry // TAPS, edge, 0))
+            self.seg.add(edge + 2, PRIORITY_REQUEST, "coef_write", (edge + 2, entry, half, value & 0xFFFFF),
+                         self.answer_check(edge, f"coefficient write {entry}", resp))
+        elif model:
+            raise ValueError(f"{self.name}: no write of {addr:03x} beside the script")
+        self.op(OP_HANG_WRITE, f"write {addr:03x} {value & MASK32:08x} at {edge} beside the script {note}".strip(),
+                flags=EXACT | AHEAD | AT_ONCE | (MARK if mark else 0), edge=edge, addr=addr, value=value & MASK32)
+        return edge
+
+    def take_beside(self, addr, resp=OKAY, answered=True):
+        """Check the response to the last write beside the script, which the bridge has taken
+        two edges after the handshake."""
+        self.free = max(self.free, self.beside_edge + 2)
+        flags = AHEAD | (resp << 4) | (0 if answered else NO_RESPONSE)
+        self.op(OP_TAKE_WRITE, f"response to the write of {addr:03x} beside the script", flags=flags, addr=addr)
+
+    def busy_sweep(self, start, held, deadline, mark=True, limit=64, note=""):
+        """STATUS reads every 4 edges from start until one returns busy 0. Reads up to edge held
+        must return busy 1 and reads from edge deadline busy 0."""
+        if start & 1:
+            raise ValueError(f"{self.name}: read edge {start} is odd")
+        self.free = max(self.free, deadline + 12)
+        number = len(self.ops)
+        self.probe(("sweep held", number), held - 1)
+        self.probe(("sweep idle", number), deadline - 1)
+        self.sweeps.append((self.seg, number, held, deadline))
+        comment = f"STATUS every 4 edges from {start}, busy to {held}, idle from {deadline} {note}"
+        self.op(OP_BUSY_SWEEP, comment.strip(),
+                flags=EXACT | (MARK if mark else 0), edge=start, addr=REG_STATUS, limit=limit, value=held,
+                mask=deadline)
 
     def meet_reset(self, addr, value, after_fall, length=6, read=None, note=""):
         """A write whose handshake is the after_fall-th clk edge after rst_n falls, or an edge before the
@@ -715,6 +775,20 @@ class Case:
             if segment.probes[key].status["capture_valid"]:
                 raise RuntimeError(f"{self.name}: capture_valid still set after the capture command at {edge}")
 
+        # Writes held over an abort commit where the commit rule puts them.
+        for segment, entry, request, commit in self.held_writes:
+            found = [(r - MODEL_OFFSET, c - MODEL_OFFSET) for r, c, e, _ in segment.result.commits if e == entry]
+            if (request, commit) not in found:
+                raise RuntimeError(f"{self.name}: model commits entry {entry} at {found}, planned request {request} "
+                                   f"and commit {commit}")
+
+        # Busy as the sweeps expect it.
+        for segment, number, held, deadline in self.sweeps:
+            if not segment.probes[("sweep held", number)].status["busy"]:
+                raise RuntimeError(f"{self.name}: model has busy 0 before edge {held}")
+            if segment.probes[("sweep idle", number)].status["busy"]:
+                raise RuntimeError(f"{self.name}: model has busy 1 before edge {deadline}")
+
         # A write on the edge at which a core reset takes effect is the only one refused.
         for segment, before, after, count, edge in self.refusals:
             added = segment.probes[after].refused - segment.probes[before].refused
@@ -888,7 +962,7 @@ def make_workload():
     offset = latency // 16
     common_setup(case, freq_word(-92.5), freq_word(118.75), step0=1, step1=3, offset=offset)
 
-    final = 36600 + UPDATE_SPAN - 16422
+    final = 36600 + UPDATE_SPAN - 16430
     start0, start1 = 96, 103
     count0 = (final - 300 - start0) // 16
     count1 = (final - 300 - start1) // 16
@@ -1132,6 +1206,9 @@ def make_reset_alone():
     case.read(REG_STEP, 0x13)
     case.coef_read(TAPS + 3, 0, value=0)
     case.read(REG_STATUS, 0)
+
+    restart(case, case.free + 40)
+    add_axi_reset_write(case)
     case.finish(case.free + 120)
     return case
 
@@ -1173,6 +1250,12 @@ def make_phases():
 
 
 # RUN: FAILED AND ABORTED CAPTURES
+def restart(case, edge):
+    """Both resets together, as at power-up, so that the next part of a run starts afresh."""
+    edge = max(edge, max((stim[0] for stim in case.seg.stim), default=0) + 120)
+    case.reset(even(edge), core=(0, 10), axi=(0, 10), read=(REG_ID, ID_VALUE), note="both resets")
+
+
 def make_capture_abort():
     rng = np.random.default_rng(6)
     case = Case("capture_abort")
@@ -1273,7 +1356,11 @@ def make_capture_abort():
     case.read(REG_STATUS, status(CAPTURE, band=1), edge=edge + 20, note="capture_valid cleared")
     abort_edge = case.command(ABORT)
     case.read(REG_STATUS, status(band=1), mask=ALL_BITS & ~0x40, edge=abort_edge + 20)
-    case.finish(max(case.free + 40, stop - 200))
+    restart(case, case.free + 40)
+    add_abort_bound(case)
+    restart(case, case.free + 40)
+    add_abort_held_write(case)
+    case.finish(case.free + 120)
     return case
 
 
@@ -1858,6 +1945,246 @@ def make_clip():
     read_flag(0)
     case.finish()
     return case
+
+
+# CAPTURE ABORT RUN: A WRITE HELD OVER AN ABORT
+def add_abort_held_write(case):
+    rng = np.random.default_rng(18)
+    latency = 83
+    offset = latency // 16
+    common_setup(case, freq_word(-85.0), freq_word(105.0), step0=2, step1=1, offset=offset)
+
+    for entry in range(ENTRIES):
+        for half in (0, 1):
+            if entry % TAPS == CENTRE and half == 0:
+                value = int(rng.integers(0x30000, 0x48000))
+            else:
+                value = int(rng.integers(-0x3000, 0x3000)) & 0xFFFFF
+            case.coef_write(entry, half, value)
+
+    def hold(entry, request):
+        """Band samples whose windows hold a write to entry, requested at edge request, until
+        request + 18. The other band's window runs first and delays the held band's first window
+        to request, and the held band's next sample starts its second window at request + 9."""
+        band = entry // TAPS
+        for edge, which in ((request - 9, 1 - band), (request - 8, band), (request + 8, band)):
+            case.band(edge, which, pack(*rng.integers(-12000, 12000, 2)))
+        case.held_writes.append((case.seg, entry, request, request + 18))
+        return request + 18
+
+    def refused_during_wait(abort_edge, commit, refused_write, start):
+        """A write refused while busy waits for the held commit, beside STATUS reads every 4 edges
+        from abort_edge + start. Busy must read 0 from 4 edges after the commit, as at the end of
+        an update."""
+        case.write_beside(*refused_write, edge=abort_edge + 10, resp=SLVERR)
+        case.busy_sweep(abort_edge + start, commit, commit + 4)
+        case.take_beside(refused_write[0], SLVERR)
+
+    # RESTORE ABORTED WITH ENTRY 1 HELD
+    # Entry 1 is requested at h + 14 in the model and, at the set store's pace, at h + 16 in the
+    # design. The windows hold both requests until h + 32, and the abort at h + 18 comes before
+    # entry 2 is requested in either. The restore command goes beside the script so that the
+    # abort can follow it this closely.
+    edge = case.command(SAVE, set_index=1)
+    case.poll(REG_STATUS, 0, 1, edge + 8, 420, edge + 400)
+    changed = list(range(4)) + list(range(TAPS, TAPS + 4))
+    for entry in changed:
+        for half in (0, 1):
+            case.coef_write(entry, half, int(rng.integers(-0x3000, 0x3000)) & 0xFFFFF)
+    restore_edge = case.slot()
+    case.write_beside(REG_COMMAND, RESTORE | (1 << 8), edge=restore_edge)
+    case.take_beside(REG_COMMAND)
+    commit = hold(1, restore_edge + 14)
+    abort_edge = case.command(ABORT, edge=restore_edge + 18, mark=True)
+    refused_during_wait(abort_edge, commit, (REG_COMMAND, RESTORE | (1 << 8)), 10)
+    case.read(REG_REFUSED, 1)
+    case.probe("restore abort", case.free)
+    for entry in changed:
+        for half in (0, 1):
+            case.coef_read(entry, half, probe="restore abort")
+
+    # the same set restored in full
+    edge = case.command(RESTORE, set_index=1)
+    case.poll(REG_STATUS, 0, 1, edge + 8, 420, edge + 400)
+    case.probe("restore", case.free)
+    for entry in range(ENTRIES):
+        for half in (0, 1):
+            case.coef_read(entry, half, probe="restore")
+    case.read(REG_STATUS, 0)
+
+    # capture of band 1
+    start0 = case.free + 64
+    start1 = start0 + 5
+    capture_edge = case.slot(even(start1 + 16 * 12))
+    ref0 = first_reference(start1, capture_edge)
+    capture_end = ref0 + 16 * 1023 + latency + 16
+    stop = capture_end + 64
+    x0 = baseband(rng, (stop - start0) // 16, rms=0.1)
+    x1 = baseband(rng, (stop - start1) // 16, rms=0.1)
+    case.band_stream(0, start0, x0)
+    case.band_stream(1, start1, x1)
+    starts1 = [start1 + 16 * m for m in range(len(x1))]
+    received = echo(delayed(x1, CENTRE), pre=0.07 - 0.1j, post=-0.16 + 0.04j)
+    first = (ref0 - start1) // 16
+    capture_feedback(case, 1, received, starts1, latency, first - 8, first + 1023 + 2)
+    case.command(CAPTURE, band=1, edge=capture_edge)
+    case.poll(REG_STATUS, 0, 1, capture_end - 200, 20000, capture_end)
+    case.read(REG_STATUS, status(valid=1, band=1))
+
+    # UPDATE ABORTED WITH TAP 4 HELD
+    # Taps 0 to 3 commit as requested. The abort comes two edges before tap 4's request, the
+    # latest edge at which the update still raises it, and band 1's windows then hold that
+    # write (entry T + 4) for as long as the commit rule allows.
+    update_edge = case.update_edge(stop + 160, 1, taps=4)
+    case.command(UPDATE, band=1, edge=update_edge, taps=4)
+    request = update_edge + 24 + 1024 * 5
+    commit = hold(TAPS + 4, request)
+    abort_edge = case.command(ABORT, edge=request - 2, mark=True)
+    refused_during_wait(abort_edge, commit, (REG_COMMAND, UPDATE), 12)
+    case.read(REG_STATUS, status(valid=1, band=1))
+    case.read(REG_REFUSED, 2)
+    case.probe("first abort", case.free)
+    for entry in range(TAPS, ENTRIES):
+        for half in (0, 1):
+            case.coef_read(entry, half, probe="first abort")
+
+    # the next update in full
+    update_edge = case.update_edge(case.free + 40, 1)
+    case.command(UPDATE, band=1, edge=update_edge)
+    update_end = update_edge + UPDATE_SPAN
+    case.poll(REG_STATUS, 0, 1, update_end - 400, 17000, update_end)
+    case.probe("update", update_end + 40)
+    for entry in range(ENTRIES):
+        for half in (0, 1):
+            case.coef_read(entry, half, probe="update", not_before=update_end + 40)
+
+    # UPDATE ABORTED WITH TAP 0 HELD
+    # The reads run two edges later than after the first abort, so the two give busy's fall to
+    # the edge. The refused write is a coefficient write.
+    update_edge = case.update_edge(case.free + 40, 1, taps=0)
+    case.command(UPDATE, band=1, edge=update_edge, taps=0)
+    request = update_edge + 24 + 1024
+    commit = hold(TAPS, request)
+    abort_edge = case.command(ABORT, edge=request - 2, mark=True)
+    refused_during_wait(abort_edge, commit, (REG_COEF[0] + 4 * 3, 0x2345), 10)
+    case.read(REG_REFUSED, 3)
+    case.probe("second abort", case.free)
+    for half in (0, 1):
+        case.coef_read(TAPS, half, probe="second abort")
+        case.coef_read(3, half, probe="second abort")
+    case.read(REG_STATUS, status(valid=1, band=1))
+
+
+# CAPTURE ABORT RUN: THE BOUND OF AN ABORT
+def add_abort_bound(case):
+    rng = np.random.default_rng(19)
+    latency = 70
+    offset = latency // 16
+    common_setup(case, freq_word(50.0), freq_word(-125.0), step0=1, step1=0, offset=offset)
+
+    # A SECOND ABORT
+    # Band 1 stays idle, so each capture waits. The first abort goes beside the script, so that
+    # the second can follow 4 or 6 edges later. STATUS must read idle from h + 10.
+    for gap, first_read in ((4, 8), (6, 10)):
+        case.command(CAPTURE, band=1)
+        edge = case.slot(case.free + 40)
+        case.write_beside(REG_COMMAND, ABORT, edge=edge, mark=True)
+        case.take_beside(REG_COMMAND)
+        case.write_beside(REG_COMMAND, ABORT, edge=edge + gap)
+        case.busy_sweep(edge + first_read, edge, edge + 9, note=f"second abort at h+{gap}")
+        case.take_beside(REG_COMMAND)
+        case.read(REG_STATUS, 0)
+        case.read(REG_REFUSED, 0)
+
+    # capture of band 0
+    start0 = case.free + 64
+    start1 = start0 + 9
+    capture_edge = case.slot(even(start0 + 16 * 10))
+    ref0 = first_reference(start0, capture_edge)
+    capture_end = ref0 + 16 * 1023 + latency + 16
+    stop = capture_end + 64
+    x0 = baseband(rng, (stop - start0) // 16, rms=0.1)
+    x1 = baseband(rng, (stop - start1) // 16, rms=0.1)
+    case.band_stream(0, start0, x0)
+    case.band_stream(1, start1, x1)
+    starts0 = [start0 + 16 * m for m in range(len(x0))]
+    received = echo(delayed(x0, CENTRE), pre=-0.06 + 0.12j, post=0.18 - 0.05j)
+    first = (ref0 - start0) // 16
+    capture_feedback(case, 0, received, starts0, latency, first - 8, first + 1023 + 2)
+    case.command(CAPTURE, band=0, edge=capture_edge)
+    case.poll(REG_STATUS, 0, 1, capture_end - 200, 20000, capture_end)
+    case.read(REG_STATUS, status(valid=1, band=0))
+
+    # AN ABORT AT THE LAST COMMIT
+    # With the bands idle the last tap commits at its request edge c. The update ends then, and
+    # busy must read 0 from c + 5, within 4 cycles of that commit.
+    update_edge = case.update_edge(stop + 160, 0)
+    case.command(UPDATE, band=0, edge=update_edge)
+    last_commit = update_edge + 24 + 1024 * TAPS
+    case.write_beside(REG_COMMAND, ABORT, edge=last_commit, mark=True)
+    case.busy_sweep(last_commit + 2, last_commit, last_commit + 5, note="abort at the last commit")
+    case.take_beside(REG_COMMAND)
+    case.read(REG_STATUS, status(valid=1, band=0))
+    case.probe("update", case.free)
+    for entry in range(TAPS):
+        for half in (0, 1):
+            case.coef_read(entry, half, probe="update")
+
+    # The next command is taken.
+    edge = case.command(SAVE, set_index=2)
+    case.poll(REG_STATUS, 0, 1, edge + 8, 420, edge + 400)
+    case.read(REG_REFUSED, 0)
+
+
+# RESET ALONE RUN: WRITES THAT MEET AN AXI RESET
+def add_axi_reset_write(case):
+    rng = np.random.default_rng(20)
+    word_a, word_b = freq_word(-37.5), freq_word(81.25)
+    common_setup(case, word_a, freq_word(-140.0), step0=0, step1=0)
+
+    def traffic(count):
+        start = case.free + 40
+        case.band_stream(0, start, baseband(rng, count, rms=0.15))
+        last = case.band_stream(1, start + 6, baseband(rng, count, rms=0.15))
+        case.wait(last + 100)
+
+    def meet_axi_reset(addr, value, after_fall, note):
+        """A write handshaken after_fall clk edges after the edge p at which s_axi_aresetn is first
+        sampled low. The slave enters reset at p + 4, so a write handshaken at p + 2 is answered
+        OKAY and carried out, and one handshaken at p + 4 gets no response and is dropped."""
+        handshake = case.slot(even(case.free + after_fall + 2))
+        carried_out = after_fall < 4
+        case.write_beside(addr, value, edge=handshake, model=carried_out, note=note)
+        # The pin falls half a cycle after the record's edge and is sampled low at the next edge.
+        case.reset(handshake - after_fall - 1, axi=(0, 6), note=note)
+        case.take_beside(addr, OKAY, answered=carried_out)
+
+    traffic(40)
+
+    # A COMMAND AND A STATUS CLEAR
+    for after_fall in (2, 4):
+        meet_axi_reset(REG_COMMAND, CAPTURE | (1 << 4), after_fall, f"capture at p+{after_fall}")
+        if after_fall == 2:
+            case.read(REG_STATUS, status(CAPTURE))
+            case.command(ABORT)
+        case.read(REG_STATUS, 0)
+
+        case.rate_error(rng)
+        meet_axi_reset(REG_STATUS, 0x100, after_fall, f"STATUS clear at p+{after_fall}")
+        if after_fall == 4:
+            case.read(REG_STATUS, status(rate0=1))
+            case.write(REG_STATUS, 0x100)
+        case.read(REG_STATUS, 0)
+    case.read(REG_REFUSED, 0)
+
+    # NCO_FREQ0
+    # The composite follows the word that the register reads back.
+    meet_axi_reset(REG_NCO_FREQ[0], word_b, 2, "NCO_FREQ0 at p+2")
+    case.read(REG_NCO_FREQ[0], word_b)
+    traffic(40)
+    meet_axi_reset(REG_NCO_FREQ[0], word_a, 4, "NCO_FREQ0 at p+4")
+    case.read(REG_NCO_FREQ[0], word_b)
+    traffic(40)
 
 
 RUNS = {
