@@ -72,7 +72,7 @@ the other.
 - Responses: OKAY (0), SLVERR (2) and DECERR (3). A write that gets an error changes
   nothing. Reads and writes of a mapped register answer within 4 cycles of ``s_axi_aclk``
   after the handshake, except a coefficient access, which answers once the coefficient
-  file has served it (within 24 cycles).
+  file has served it, within 16 cycles of ``s_axi_aclk``.
 - While the AXI domain is in reset, ``awready``, ``wready``, ``arready``, ``bvalid`` and
   ``rvalid`` are low. A request that is valid in the first ``s_axi_aclk`` cycle after the
   reset ends is accepted in that cycle.
@@ -80,9 +80,9 @@ the other.
 Register map
 ------------
 
-Addresses are byte addresses. Bits not listed read as 0 and are ignored on write. A write
-whose ``wstrb`` is not 4'b1111 gets SLVERR. An address outside the map gets DECERR. A write
-to a read-only register gets SLVERR.
+Addresses are byte addresses, and address bits 1:0 are ignored. Bits not listed read as 0
+and are ignored on write. A write whose ``wstrb`` is not 4'b1111 gets SLVERR. An address
+outside the map gets DECERR. A write to a read-only register gets SLVERR.
 
 =============== ============== ====== ====================================================
 address         name           access content
@@ -117,6 +117,13 @@ bit  name              access meaning
 10   clipped           W1C    an output word was limited to the 16-bit range (clip flag)
 ==== ================= ====== ============================================================
 
+``busy``, ``busy_op``, ``capture_valid``, ``captured_band`` and ``capture_error`` change at
+the second ``clk`` edge after the sample that completes or fails a capture enters, or, for a
+gap, at the 34th edge after the last sample of the stream that stopped. A rate error bit is
+set at the edge at which the early sample is dropped. A clear handshaken at h takes effect
+at h+1 for bit 6 and at h+2 for bits 8 and 9. An event at that edge or later sets the bit
+again. Bit 10 follows its own rules (clip flag).
+
 COMMAND operations:
 
 ======= ========= ===========================================================
@@ -132,10 +139,14 @@ code    operation refused with SLVERR when
 
 A write to ``COEF_I`` or ``COEF_Q`` while busy is refused with SLVERR. Each refusal of a
 command (codes 0, 5 and 6 included) or of a coefficient write adds 1 to ``REFUSED``. Address,
-strobe and read-only errors are not counted. A command with a bad ``wstrb`` is not carried
-out. A capture command clears ``capture_valid`` when it is accepted. An accepted
-coefficient write gets its response after the value is committed to the coefficient file,
-so a read that follows the response returns it.
+strobe and read-only errors are not counted, except on the edge at which a core reset takes
+effect (where requests meet). A command with a bad ``wstrb`` is not carried out. A capture
+command clears ``capture_valid`` when it is accepted.
+
+An accepted coefficient write handshaken at h is requested from the coefficient file at
+h+4, or once an AXI coefficient read taken at or before h has been served (at most h+12).
+It is committed from that request edge under the commit rule of the specification
+(coefficient writes), and its response is given after the commit.
 
 Clip flag
 ---------
@@ -161,8 +172,8 @@ edge.
 - The flag is 0 from the edge at which a core reset takes effect. No word leaves at that
   edge (``out_iq`` is 0 from then on), so a sum out of range in the cycle before it sets
   nothing. A clear that the core has not taken when the reset takes effect is dropped.
-- An AXI reset alone leaves the flag unchanged. As for bits 6, 8 and 9, a clear is dropped
-  when the AXI reset reaches the core at the edge after its handshake.
+- An AXI reset alone leaves the flag unchanged. A clear handshaken before the reset reaches
+  the slave is carried out, as for bits 6, 8 and 9 (where requests meet).
 
 Reset values and which reset clears what
 ----------------------------------------
@@ -190,17 +201,24 @@ Where requests meet
   served in that order of priority. An AXI read that meets a save waits for the save to
   finish its read and then returns the current value.
 - A read and a write of the same register in the same ``s_axi_aclk`` cycle: the read
-  returns the value before the write.
+  returns the value before the write. A read handshaken after a write's handshake, no later
+  than the edge at which the write's response is taken, returns the old or the new value.
+  A later read returns the new value.
 - A command while another runs: refused (SLVERR), except abort.
 - An abort while idle: accepted, does nothing.
+- An abort that meets the completion of a capture either finds it complete or stops it, and
+  either outcome is whole.
 - Capture writes and correlator reads of the capture macros cannot meet, because a capture
   and an update never run together.
 - A core reset takes effect at the third rising edge of ``clk`` after ``rst_n`` falls (the
-  synchronizer's two edges, then the first edge at which the core is held in reset). A write
-  whose handshake falls on that edge is refused with SLVERR, has no effect and adds 1 to
-  ``REFUSED``, because the logic behind the port is already in reset. A read whose handshake
-  falls on that edge is refused with SLVERR as well, whatever its address, and is not
-  counted. ``s_axi_aclk`` has no further edge until the core reset ends, and the response
+  synchronizer's two edges, then the first edge at which the core is held in reset). The
+  core leaves reset at the third ``clk`` edge after ``rst_n`` rises. The next edge is the
+  first output edge and the first ``s_axi_aclk`` edge.
+- A handshake on the edge at which a core reset takes effect has no effect, because the
+  logic behind the port is already in reset. A write outside the map gets DECERR and is not
+  counted. Every other write gets SLVERR and adds 1 to ``REFUSED``, whatever its ``wstrb``.
+  A read inside the map is refused with SLVERR and is not counted. One outside the map gets
+  DECERR. ``s_axi_aclk`` has no further edge until the core reset ends, and the response
   is given after it.
 - A register write, ``STATUS`` clear or command whose handshake falls on an earlier edge gets
   OKAY. If the core has not taken it by the time the reset takes effect, the reset drops it,
@@ -211,8 +229,12 @@ Where requests meet
   effect is served by the core when its reset ends, unless an AXI reset also falls inside
   the core reset, in which case it is dropped. A read then returns the reset value, and a
   write lands on the reset file.
-- An AXI reset during a coefficient write: a write already passed to the coefficient file
-  completes, and its response is dropped.
+- An AXI reset during a register write, command or ``STATUS`` clear: one whose handshake
+  falls on an ``s_axi_aclk`` edge before the edge at which ``s_axi_aresetn_out`` falls is
+  carried out, also when the reset drops its response. One whose handshake falls on that
+  edge gets no response and is not carried out.
+- An AXI reset during a coefficient write: the write is committed whole or not at all, and
+  its response is dropped.
 - Both resets released in the same cycle: the AXI domain still sees two ``axi_clk`` edges in
   reset after the core reset ends, and the first access after that is accepted.
 - A core reset during an AXI reset: as above. An AXI reset pulse that lies inside a core

@@ -74,12 +74,17 @@ Coefficient writes and when they take effect
 
 A write to a band-b entry, from the correlator (port W0), from AXI or from a restore (port
 W1), is requested at some edge r and committed at the first edge c ≥ r that lies outside
-every band-b window ``[s, s+8]``. A computation of band b uses the new value exactly when
-its window starts after c. Entries change one at a time, so a sample computed during an
-update or a restore can use new values for some taps and old values for the others, but
-every tap of one computation comes from one consistent state of the file. W0 and W1 never
-write in the same cycle, because AXI coefficient writes and set operations are refused
-while an update runs.
+every band-b window ``[s, s+8]``. Two windows of a band can touch, as ``[s, s+8]`` and
+``[s+8, s+16]``, when the other band has delayed the first, so a write requested at s
+commits at s+17 (for example, both bands enter at s−9, band 1 again at s+7 and band 0 at
+s+8, and a band-1 write is requested at s). When the first window is delayed by one edge
+less, the windows ``[s, s+8]`` and ``[s+9, s+17]`` leave no edge between them, and a write
+requested at s commits at s+18. No write waits longer than 18 edges. A
+computation of band b uses the new value exactly when its window starts after c. Entries
+change one at a time, so a sample computed during an update or a restore can use new
+values for some taps and old values for the others, but every tap of one computation comes
+from one consistent state of the file. W0 and W1 never write in the same cycle, because
+AXI coefficient writes and set operations are refused while an update runs.
 
 Halfband interpolators
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -118,8 +123,8 @@ NCO and mixer
 Each band has a 32-bit phase accumulator. It starts at 0 at the core reset and advances by
 the band's frequency word (``NCO_FREQ0`` or ``NCO_FREQ1``) after each mixed sample of that
 band, so mixed sample i of the band uses phase ``φ_i = i·W`` (mod 2^32) when W is constant.
-The word is read when the advance happens, so a new word moves the phase from the next
-advance on.
+A word whose AXI write handshake falls on edge h is used by the advance after each mixed
+sample that leaves HB3 at edge h+1 or later.
 
 The mixer uses the upper 12 bits ``p = φ[31:20]`` and a quarter-wave table
 
@@ -176,9 +181,10 @@ and 512 to 1023 to ``u_ref1``. Word w of a macro holds samples 2w (bits 31:0) an
 (bits 63:32) of its half.
 
 Feedback counting starts at the edge at which reference sample 0 entered. Feedback
-samples with ``fb_band`` = b that enter at that edge or later are counted. The first o are
-skipped and the next 1024 are stored as ``f[0] .. f[1023]`` in ``u_fb0`` and ``u_fb1`` in
-the same layout. Reference and feedback collection then run on until both are complete.
+samples with ``fb_band`` = b that enter at that edge or later are counted, and feedback
+that enters before it is ignored, whatever its band. The first o are skipped and the next
+1024 are stored as ``f[0] .. f[1023]`` in ``u_fb0`` and ``u_fb1`` in the same layout.
+Reference and feedback collection then run on until both are complete.
 
 While either is incomplete, the capture fails and ends at once when
 
@@ -186,6 +192,8 @@ While either is incomplete, the capture fails and ends at once when
 - more than 32 edges pass between reference sample 0 and the first counted feedback
   sample, or between two counted feedback samples, while feedback is incomplete, or
 - more than 32 edges pass between two reference samples while reference is incomplete.
+
+A gap of 32 edges passes, and a gap of 33 fails.
 
 A failed capture sets ``capture_error``, clears ``capture_valid`` and refuses any update
 until a capture succeeds. A capture that completes sets ``capture_valid`` and records b as
@@ -207,9 +215,9 @@ with ``x[i]`` = 0 for i < 0 and ``conj(x)`` = ``(xi, −xq)``, so the real part 
 product is ``er·xr + ei·xi`` and the imaginary part ``ei·xr − er·xi``. The sum needs 44
 bits. Tap k's new value is requested at edge ``h + 24 + 1024·(k+1)`` and committed under
 the rule above. The update ends, and ``busy`` falls, within 4 cycles of the last commit,
-so an update takes at most 1,024·T + 38 cycles from its command: 8,230 at ``LANES`` = 1 and
-16,422 at ``LANES`` = 2, within the 16,500 of the statement of work. At ``LANES`` = 3 it
-takes 24,614 cycles, which exceeds that figure.
+so an update takes at most 1,024·T + 24 + 18 + 4 = 1,024·T + 46 cycles from its command:
+8,238 at ``LANES`` = 1 and 16,430 at ``LANES`` = 2, within the 16,500 of the statement of
+work. At ``LANES`` = 3 it can take 24,622 cycles, which exceeds that figure.
 
 An update leaves the captured data in place, so a second update on the same capture is
 allowed.
@@ -231,10 +239,17 @@ unknown values.
 Abort
 ~~~~~
 
-An abort command is never refused. Within 8 cycles it returns the capture, the correlator
-and the set store to idle. It writes no coefficient itself, but a write already requested
-from the coefficient file completes. An aborted capture clears ``capture_valid``. Taps that
-an aborted update had already committed keep their new values.
+An abort command is never refused. It returns the capture, the correlator and the set store
+to idle and writes no coefficient itself, but a write that an engine has already requested
+from the coefficient file commits to its own entry with its own value. ``busy`` falls 8
+cycles after the abort's handshake, or 2 cycles after the commit of such a write, whichever
+is later. The latest such write is requested 2 edges after the handshake and can wait 18
+edges for its commit, so ``busy`` falls at most 22 cycles after the handshake. Until then an
+update, a restore and an AXI coefficient write are refused, so the next operation never
+meets the aborted one at the file. A second abort does not extend the wait, and an engine
+that finishes during it ends ``busy`` as it would without the abort. An aborted capture
+clears ``capture_valid``. Taps that an aborted update had already committed keep their new
+values.
 
 Clocks and resets
 -----------------
@@ -262,8 +277,9 @@ scan flip-flop has an asynchronous reset.
   command state and ``busy``. While it is low the divider is held, so ``axi_clk`` and
   ``s_axi_aclk`` stop and the AXI domain keeps its state.
 - A core reset takes effect at the third ``clk`` edge after ``rst_n`` falls. No transfer
-  is carried out after it: a read or write handshaken on that edge is refused with SLVERR,
-  and a write, clear or command taken earlier but not yet acted on by the core is dropped.
+  is carried out after it: a read or write handshaken on that edge is refused (SLVERR, or
+  DECERR outside the map), and a write, clear or command taken earlier but not yet acted on
+  by the core is dropped.
   The Libeccio-DUC interface gives each case under "Where requests meet".
 - ``s_axi_aresetn`` low for at least 4 ``clk`` cycles resets the AXI domain: the slave's
   channels, its pending response and the ``REFUSED`` counter. The reset is stretched in the

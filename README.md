@@ -191,12 +191,12 @@ These were found by tests, by unit benches or by reasoning, and are not fixed:
   was worked through and the port traces compared; they are listed, not hidden.
 - The equalizer's release stage and lane-sum register have no cycle to spare when a sample
   waits the full 8 cycles for its window.
-- At `LANES` = 3 an update takes 24,610 cycles, over the 16,500 of the statement of work.
+- At `LANES` = 3 an update can take 24,622 cycles, over the 16,500 of the statement of work.
 - The interface does not state the data of a register read handshaken before the edge at
   which a core reset takes effect and answered after it, so the bench run `core_reset_read`
   takes the old or the reset value there. In the RTL every such register read is answered
-  before the reset. A read handshaken on that edge is refused with SLVERR whatever its
-  address, which the interface now states and the run checks.
+  before the reset. A read inside the map handshaken on that edge is refused with SLVERR,
+  which the run checks, and one outside the map gets DECERR.
 - Hold at FF has 6.1 ps to spare (r11), on a scan path from the NCO accumulator to
   `freq1[4]_reg`. A block-level hold margin for flat timing at the SoC is not left.
 - The clock balance stage chooses its swaps at SS alone, on the ECO stage's extraction. FF
@@ -210,8 +210,8 @@ These were found by tests, by unit benches or by reasoning, and are not fixed:
   ten of eleven hand-made mutants of the new logic fail the bench. The eleventh, the core
   taking the clear without its sampling edge, passes every run and is held equivalent by
   reasoning, not by proof (r13).
-- Three rules of the clip flag are not driven by the bench: a clear dropped because the AXI
-  reset reaches the core at the edge after its handshake, a clear still pending when a core
+- Three rules of the clip flag are not driven by the bench: a clear handshaken at the last
+  `s_axi_aclk` edge before an AXI reset reaches the slave, a clear still pending when a core
   reset takes effect, and a `STATUS` write with address and data on different edges.
 - The second router pass of the patch counts two clock nets among the 25 other nets it
   changed, although every clock wire whose shapes it left alone is put back (r15). Why
