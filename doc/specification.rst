@@ -340,8 +340,10 @@ history, lane sum to HB1, HB3 to the mixer and AXI settings to their core-side c
 Floorplan
 ---------
 
-The die is a rectangle of 1.6:1, east-west, sized so that cells and macros fill 50% of the
-core after synthesis. Data flows west to east.
+The die is a rectangle of 1.6:1, east-west, sized at RTL freeze so that cells and macros
+fill 50% of the core after synthesis. The outline stays fixed for later RTL changes, so a
+later synthesis may fill less of it but never more (48.8% in release 1.2). Data flows west
+to east.
 
 .. code-block:: text
 

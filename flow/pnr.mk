@@ -76,7 +76,7 @@ floorplan-check: $(PNR_REPORTS)/floorplan_facts.json
 place-ci: $(PNR_REPORTS)/place_ci.rpt floorplan-check
 
 # The checker must pass the kept layout facts and refuse the case with a
-# capture macro turned.
+# capture macro turned, and a copy of them whose synthesis fills 55% of the core.
 floorplan-check-test:
 	python3 $(PNR_SCRIPTS)/check_floorplan.py tests/cases/floorplan_facts_placed.json \
 		$(PNR_SCRIPTS)/settings.tcl
@@ -85,5 +85,14 @@ floorplan-check-test:
 		$(PNR_SCRIPTS)/settings.tcl > $(PNR_LOGS)/macro_turned.txt; then \
 		echo "check_floorplan.py passed a turned macro"; exit 1; fi
 	grep 'FAIL macro u_fb1' $(PNR_LOGS)/macro_turned.txt
+	python3 -c 'import json, sys; facts = json.load(open(sys.argv[1])); core = facts["core"]; \
+		area = (core[2] - core[0]) * (core[3] - core[1]); \
+		facts["synth_cell_area"] = 0.55 * area - facts["synth_macro_area"]; \
+		json.dump(facts, open(sys.argv[2], "w"))' \
+		tests/cases/floorplan_facts_placed.json $(PNR_LOGS)/floorplan_facts_overfull.json
+	if python3 $(PNR_SCRIPTS)/check_floorplan.py $(PNR_LOGS)/floorplan_facts_overfull.json \
+		$(PNR_SCRIPTS)/settings.tcl > $(PNR_LOGS)/overfull.txt; then \
+		echo "check_floorplan.py passed a synthesis that overfills the outline"; exit 1; fi
+	grep 'FAIL core filled at most 50% after synthesis (55.0%)' $(PNR_LOGS)/overfull.txt
 
 FORCE:

@@ -156,11 +156,13 @@ def check_floorplan(facts):
     rule("die aspect 1.6:1 east-west", abs(aspect - DIE_ASPECT) <= ASPECT_TOLERANCE,
          f"{die_w:.2f} x {die_h:.2f} um, {aspect:.3f}")
     if facts["synth_cell_area"] is None or facts["synth_macro_area"] is None:
-        rule("core sized for 50% after synthesis", False, "synthesis areas not in the database")
+        rule("core filled at most 50% after synthesis", False, "synthesis areas not in the database")
     else:
+        # The outline was sized for 50% at RTL freeze and stays fixed, so a later synthesis
+        # may fill less of it but never more.
         sizing = (facts["synth_cell_area"] + facts["synth_macro_area"]) / core_area
-        rule("core sized for 50% after synthesis",
-             abs(sizing - SIZING_UTILIZATION) <= SIZING_TOLERANCE, f"{100 * sizing:.1f}%")
+        rule("core filled at most 50% after synthesis",
+             sizing <= SIZING_UTILIZATION + SIZING_TOLERANCE, f"{100 * sizing:.1f}%")
     placed = (facts["cell_area"] + facts["tap_area"] + facts["macro_area"]) / core_area
     rule(f"placed utilization at most {100 * PLACED_UTILIZATION_MAX:.0f}%",
          placed <= PLACED_UTILIZATION_MAX, f"{100 * placed:.1f}%")
