@@ -1,6 +1,6 @@
 FINAL_LIMIT ?= 3600
 
-FINAL_INPUT ?= $(PNR_DIR)/5_4_balance.odb
+FINAL_INPUT ?= $(PNR_DIR)/5_5_slew.odb
 GDS_LIMIT   ?= 3600
 VIEWS_LIMIT ?= 3600
 GDS_PYTHON  ?= $(or $(PYTHON_EXE),python3)

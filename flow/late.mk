@@ -13,7 +13,7 @@ ECO_SLOW_MARGIN  := $(if $(filter 1,$(ECO_REPAIR)),5,0)
 ECO_SPEF_SLOW    ?=
 ECO_SPEF_FAST    ?=
 
-.PHONY: tree cts hold grt route eco balance eco-wires clock-report clock-report-test route-drc
+.PHONY: tree cts hold grt route eco balance slew eco-wires clock-report clock-report-test route-drc
 
 # STAGES
 # As in the placement stages: name, output, script, inputs, and a time limit in seconds. A stage
@@ -59,6 +59,12 @@ $(eval $(call late_stage,balance,$(PNR_DIR)/5_4_balance.odb,$(PNR_SCRIPTS)/clock
 	$(PNR_DIR)/5_3_eco.odb $(PNR_SCRIPTS)/corner.tcl $(PNR_SCRIPTS)/flavors.tcl $(PNR_SDC_FILES),\
 	CORNER=slow,1800))
 
+# Drivers of pins over the slew limit at SS moved to SLVT on the balanced database, on a fresh
+# extraction (slew_fix.tcl). No wire moves.
+$(eval $(call late_stage,slew,$(PNR_DIR)/5_5_slew.odb,$(PNR_SCRIPTS)/slew_fix.tcl,\
+	$(PNR_DIR)/5_4_balance.odb $(PNR_SCRIPTS)/corner.tcl $(PNR_SCRIPTS)/flavors.tcl $(PNR_SDC_FILES),\
+	CORNER=slow,1800))
+
 # Insertion delay and skew per domain, one corner a session.
 define clock_report
 $(eval $(call late_stage,$(1)_clock_$(3),$(PNR_REPORTS)/$(2)_clock_$(3).rpt,$(PNR_SCRIPTS)/clock_report.tcl,\
@@ -80,6 +86,7 @@ grt: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_2_route.odb
 eco: $(PNR_DIR)/5_3_eco.odb
 balance: $(PNR_DIR)/5_4_balance.odb $(CLOCK_REPORTS_BALANCE)
+slew: $(PNR_DIR)/5_5_slew.odb
 clock-report: $(CLOCK_REPORTS_CTS)
 
 # Nets whose wires differ between two databases, to show what an ECO's router took up.

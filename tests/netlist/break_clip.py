@@ -11,7 +11,7 @@ def main():
     text = open(netlist).read()
 
     # CLIP FLAG FLOP
-    names = re.findall(r"^ \S+ \\?(u_combine\.clipped\S*)\s*\(", text, re.M)
+    names = re.findall(r"^ \S+ \\?((?:u_combine\.)?clipped_reg)\s*\(", text, re.M)
     if len(names) != 1:
         sys.exit(f"expected one clip flag flop in {netlist}, found {len(names)}: {names}")
 
