@@ -21,8 +21,10 @@ done
 mkdir -p "$build" || fail "cannot create $build"
 
 # CELL MODELS
-# The masters are the first word of each instance line that OpenROAD's writer emits.
-grep -oE '^ +[A-Za-z0-9_]+ +[^ ]+ \(' "$netlist" | awk '{print $1}' | sort -u > "$build/masters.txt"
+# The masters are the first word of each instance line that OpenROAD's writer emits. An
+# escaped instance name ends with a space of its own, so two spaces can come before the
+# parenthesis.
+grep -oE '^ +[A-Za-z0-9_]+ +[^ ]+ +\(' "$netlist" | awk '{print $1}' | sort -u > "$build/masters.txt"
 [ -s "$build/masters.txt" ] || fail "no instances found in $netlist"
 source tests/scan/cell_models.sh
 
