@@ -16,9 +16,9 @@ foreach lef $other_flavor_lefs {
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/5_5_slew.spef
-read_spef $results_dir/5_5_slew.spef
+# The extractor rewrites the routed wires and drops their patches, so the stage reads the ECO
+# stage's extraction instead, as the balance does. Neither stage moves a wire.
+read_spef $results_dir/5_3_eco.spef
 set block [ord::get_db_block]
 
 # Pins over a slew in ps, from the timer's own violator report.
