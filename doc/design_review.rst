@@ -251,3 +251,66 @@ not the findings 15 to 19 of the table above.
      - the base's clean run and its figures (r15)
      - passes (r15): ``make base`` from an empty folder gave SIGNOFF PASS with r11's
        figures
+
+Release 1.2 findings
+--------------------
+
+A plan for release 1.2 (the block laid out again from the release 1.1 RTL, with spare cells
+for metal-only ECOs, a netlist that the rtl check passes and a clock tree with margin) was
+reviewed once by reading, against the statement of work, the project at 7b7ccfd, the kit's
+cell list and the sign-off command's help. Release 1.2 as built carries three RTL mends, the
+AXI port budgets against ``s_axi_aclk`` and a new layout, and leaves the spare cells and the
+tree redesign for a later release. The findings keep the review's numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 28 21 12
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - 20
+     - ``make signoff`` of a new layout still builds and reads release 1.0.1: the netlist
+       simulation's negative case, the register file report's router markers, the final
+       stage and the routed clock reports all default to the base or the patch.
+     - serious
+     - ``make signoff`` builds only the layout of its own commit. The final stage reads
+       ``5_4_balance``, the routed clock reports and the register file markers come from
+       this route, and the netlist simulation's negative case runs on a copy of the final
+       netlist with the clip flag flop's D tied low. The patch flow is no longer included.
+     - ``make signoff`` from an empty build folder with no base in it, and its time (r16)
+     - see the README (r16)
+   * - 21
+     - The island mix names a multiplexer that the kit does not have.
+     - serious
+     - Not built: release 1.2 has no spare cells.
+     - none
+     - open
+   * - 22
+     - A hand-built trunk with ``-clk_nets`` leaves the 88 gated branches unbalanced, and skew
+       grows by about 26 ps from estimate to extraction.
+     - serious
+     - Not built: the tree is the one of release 1.0.1's flow, with the balance stage after
+       routing.
+     - routed clock report at SS and FF (r16)
+     - open
+   * - 23
+     - The rtl row could go on one passing netlist, although release 1.0.1's final database
+       passed while its placed database failed.
+     - serious
+     - The rtl check is run on files.synth, the placed database and the final database of
+       one synthesis, and the row stays while any of them fails.
+     - ``--only rtl`` on the three netlists of r16, with their points counts
+     - files.synth and the final database pass with 0 points left to random runs. The
+       placed database fails as written, because of nets named after ports, and passes with
+       the final stage's renaming (r16)
+   * - 24
+     - No run shows that a spare can be used by metal alone, nor that the ECO session leaves
+       clock nets alone.
+     - serious
+     - Not built: release 1.2 has no spare cells, and no trial use was made.
+     - none
+     - open

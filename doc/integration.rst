@@ -4,11 +4,9 @@ Integration notes
 Libeccio-DUC is delivered as one flat ASAP7 hard macro, ``libeccio_duc``, for eight
 instances on the SoC, one per transmit antenna. These notes give what the SoC needs to
 place, clock, reset, test and power each instance. The ports and registers are specified
-in the Libeccio-DUC interface. Every figure below comes from the run r15 of release 1.1,
-which patched the clip flag (``STATUS`` bit 10) into the layout of release 1.0.1 without
-moving a cell. The patch added 19 cells and routed 102 nets again: 77 of the 79 that it
-changed or laid a cell under, and 25 neighbours that its second router pass moved for corner
-spacing. Every other wire, cell and pin is that of release 1.0.1.
+in the Libeccio-DUC interface. Every figure below comes from the run r16 of release 1.2,
+a layout of the whole block from synthesis. Its outline, pins and macro places are those of
+the earlier releases.
 
 Views
 -----
@@ -20,14 +18,14 @@ corner alone.
 ========== ====================================== ============ =================================================
 view       file                                   size         note
 ========== ====================================== ============ =================================================
-layout     ``libeccio_duc.gds``                   83.0 MB      kit cells, fakeram abstracts as instances
+layout     ``libeccio_duc.gds``                   84.8 MB      kit cells, fakeram abstracts as instances
 abstract   ``libeccio_duc.lef``                   41.9 kB      pins, obstructions on M1 to M8, supply pins on M9
-timing, SS ``libeccio_duc_ss.lib``                194.0 kB     0.63 V, 100 °C
+timing, SS ``libeccio_duc_ss.lib``                194.1 kB     0.63 V, 100 °C
 timing, FF ``libeccio_duc_ff.lib``                193.5 kB     0.77 V
-netlist    ``libeccio_duc.v``                     7.9 MB       flat, with scan
-parasitics ``libeccio_duc_ss.spef``, ``_ff.spef`` 92.8 MB each one set of RC rules for both
-func SDC   ``libeccio_duc_func.sdc``              110.8 kB     stands alone
-shift SDC  ``libeccio_duc_shift.sdc``             108.4 kB     stands alone
+netlist    ``libeccio_duc.v``                     7.8 MB       flat, with scan
+parasitics ``libeccio_duc_ss.spef``, ``_ff.spef`` 96.7 MB each one set of RC rules for both
+func SDC   ``libeccio_duc_func.sdc``              100.5 kB     stands alone
+shift SDC  ``libeccio_duc_shift.sdc``             99.2 kB      stands alone
 ========== ====================================== ============ =================================================
 
 The kit's extraction rules have one corner, so the two SPEF views carry the same parasitics
@@ -43,14 +41,14 @@ was seen to fail on a copy of the SS view whose setup arc of ``band0_iq[0]`` was
 ========================== ===== ====== ==================== ===================
 arc                        edges corner worst bit            model − block
 ========================== ===== ====== ==================== ===================
-band input setup           132   SS     ``band0_iq[20]``     0.0 ps
-band input setup           132   FF     ``band1_iq[12]``     0.0 ps
-AXI input setup            122   SS     ``s_axi_wdata[5]``   0.0 ps
-AXI input setup            122   FF     ``s_axi_wdata[26]``  0.0 ps
-``out_iq`` clock to output 64    SS     ``out_iq[10]``       +0.15 ps (446.5 ps)
-``out_iq`` clock to output 64    FF     ``out_iq[10]``       +0.15 ps (260.8 ps)
-``s_axi_aclk`` latency     2     SS     falling edge         +0.24 ps (341.9 ps)
-``s_axi_aclk`` latency     2     FF     falling edge         +0.24 ps (202.7 ps)
+band input setup           132   SS     ``band1_iq[31]``     0.0 ps
+band input setup           132   FF     ``band1_iq[26]``     0.0 ps
+AXI input setup            122   SS     ``s_axi_araddr[10]`` 0.0 ps
+AXI input setup            122   FF     ``s_axi_wdata[28]``  0.0 ps
+``out_iq`` clock to output 64    SS     ``out_iq[12]``       +0.16 ps (419.9 ps)
+``out_iq`` clock to output 64    FF     ``out_iq[12]``       +0.16 ps (249.9 ps)
+``s_axi_aclk`` latency     2     SS     falling edge         +0.13 ps (335.0 ps)
+``s_axi_aclk`` latency     2     FF     falling edge         +0.13 ps (198.9 ps)
 ========================== ===== ====== ==================== ===================
 
 Eight edges of AXI address bits that reach no register have neither a path nor an arc.
@@ -84,26 +82,26 @@ Clocks
   =========== ====== ========= =============== ======= ==========================
   domain      corner registers insertion delay skew    limits
   =========== ====== ========= =============== ======= ==========================
-  ``clk``     SS     7,108     344.2 ps        73.7 ps 350 and 80 ps, met
-  ``clk``     FF     7,108     219.4 ps        58.2 ps met
-  ``axi_clk`` SS     130       332.0 ps        13.6 ps 420 and 80 ps, met
-  ``axi_clk`` FF     130       194.3 ps        8.2 ps  met
+  ``clk``     SS     7,108     344.8 ps        68.7 ps 350 and 80 ps, met
+  ``clk``     FF     7,108     225.1 ps        52.3 ps met
+  ``axi_clk`` SS     130       323.5 ps        13.3 ps 420 and 80 ps, met
+  ``axi_clk`` FF     130       189.2 ps        8.0 ps  met
   =========== ====== ========= =============== ======= ==========================
 
   The insertion delay is the latest register clock pin's, and the skew the spread between
-  the latest and the earliest, on the flow's extraction of the patched database (r15). The
-  AXI leaf that took the new clear register was routed again, and its latest pin moved from
-  318.7 to 332.0 ps at SS.
-- After routing, seven clock cells were moved to SLVT and one to RVT to bring ``clk`` within
-  its targets (run r11). They have the footprint of their LVT twins. The
-  rest of the block is LVT.
+  the latest and the earliest, on the flow's extraction of the routed database (r16).
+- After routing, eleven clock cells were moved to SLVT to bring ``clk`` within its targets
+  (368.9 ps and 92.8 ps before). They have the footprint of their LVT twins. The rest of
+  the block is LVT.
 
 - ``s_axi_aclk`` is ``clk``/2, forwarded from the internal AXI clock gate. The AXI bridge
-  for this instance must be clocked from it, because the AXI ports are timed against it.
-  In the Liberty views the AXI ports' arcs are related to ``clk``, through the gate, and
-  ``s_axi_aclk`` has an arc from ``clk`` (its latency). The SoC defines ``s_axi_aclk``
-  again as a generated clock on the instance's output pin, divided by 2 from ``clk``, and
-  times the bridge against it. The statement of work allows 940 ps outside each way.
+  for this instance must be clocked from it. The block times every AXI input and output
+  against ``s_axi_aclk`` at its port, so the 940 ps that the statement of work allows
+  outside each way count from the edge that the bridge sees, 335.0 ps after ``clk`` at the
+  pin at SS and 198.9 ps at FF. In the Liberty views the AXI ports' arcs are related to
+  ``clk``, through the gate, and ``s_axi_aclk`` has an arc from ``clk`` (its latency). The
+  SoC defines ``s_axi_aclk`` again as a generated clock on the instance's output pin,
+  divided by 2 from ``clk``, and times the bridge against it.
 - ``s_axi_aclk`` stops while ``rst_n`` is low, because the divider is held.
 
 Resets
@@ -114,6 +112,9 @@ Resets
 - A core reset takes effect at the third ``clk`` edge after ``rst_n`` falls. An AXI write
   handshaken on that edge is refused with SLVERR, and one taken earlier but not yet acted on
   by the core is dropped.
+- An AXI reset alone carries out every register write, command and ``STATUS`` clear whose
+  handshake came before the ``s_axi_aclk`` edge at which ``s_axi_aresetn_out`` falls, even
+  when it drops the response. A handshake on that edge is neither answered nor carried out.
 - The AXI bridge must take its reset from ``s_axi_aresetn_out``, which is registered on
   ``axi_clk``. It is asserted for at least two ``s_axi_aclk`` edges after every request on
   ``s_axi_aresetn``, including one that lies inside or ends with a core reset. A bridge reset
@@ -136,17 +137,17 @@ Test
   ======= =========== ==========
   chain   domain      flip-flops
   ======= =========== ==========
-  0, 1, 2 ``clk``     1,015 each
+  0, 1    ``clk``     1,015 each
+  2       ``clk``     1,016
   3       ``axi_clk`` 130
-  4       ``clk``     1,016
-  5       ``clk``     1,015
-  6, 7    ``clk``     1,016 each
+  4       ``clk``     1,015
+  5       ``clk``     1,016
+  6       ``clk``     1,015
+  7       ``clk``     1,016
   ======= =========== ==========
 
-  ``make scan-sim`` shifts every chain on the final netlist. Release 1.1 put the clip flag
-  ``clipped_reg`` on chain 6, ahead of ``u_mixer.k3_high[23]_reg``, and its clear register
-  ``u_axil.status_clear_pulse[3]_reg`` on chain 3, ahead of ``status_clear_pulse[0]``. The
-  chain list of the final database is ``build/flow/scan_chains.txt``.
+  ``make scan-sim`` shifts every chain on the final netlist. The chain list of the final
+  database is ``build/flow/scan_chains.txt``.
 
 - The ``shift`` SDC times shift at 100 MHz.
 
@@ -155,37 +156,37 @@ Power
 
 - The supply pins are the VDD and VSS straps on M9. Below them the grid has M8 and M9
   straps, M5 and M6 straps and M1 and M2 follow-pins. M8 and M9 carry power only.
-- Power per instance is 49.6 mW on the bench's workload at TT, mode ``func`` (internal
-  29.1 mW, switching 10.5 mW, leakage 0.7 mW; clock network 5.8 mW). The five fakerams add
+- Power per instance is 49.2 mW on the bench's workload at TT, mode ``func`` (internal
+  29.1 mW, switching 10.2 mW, leakage 0.7 mW; clock network 5.8 mW). The five fakerams add
   24.1 mW of it from their stated power, so the figure is an estimate. The SoC's eight
-  instances draw about 396 mW. The activity comes from a simulation without cell delays,
+  instances draw about 394 mW. The activity comes from a simulation without cell delays,
   so glitch power is not counted.
-- The static drop inside the block is 1.33% on VDD (9.3 mV) and 1.36% on VSS (9.5 mV) at
-  TT, with ideal supplies on the nine M9 straps of each rail. That leaves about 1.6% of the
-  3% budget per rail for the SoC's grid and bumps. The worst point of both rails is at the
-  ``u_sets`` fakeram.
+- The static drop inside the block is at most 1.33% (9.3 mV) at TT, with ideal supplies on
+  the nine M9 straps of each rail. That leaves about 1.6% of the 3% budget per rail for the
+  SoC's grid and bumps.
 
 Register file
 -------------
 
-The coefficient file is a fenced region with 4 read and 2 write ports. Its marker figures
-below are those of the base's route, which the patch did not touch. ``make rf-final``
+The coefficient file is a fenced region with 4 read and 2 write ports. ``make rf-final``
 times it on the final database with sign-off's SS parasitics:
 
 ==== ===================================== ==== ===========
 port path                                  ends slack at SS
 ==== ===================================== ==== ===========
-R0   tap to lane 0 ``c_op``                24   +417.8 ps
-R1   entry to ``corr_rd_data``             40   +101.0 ps
-R2   entry to ``save_rd_data``             40   +246.8 ps
-R3   entry to ``axi_rd_data``              40   +230.8 ps
-W0   ``u_corr`` to storage                 42   +395.5 ps
-W1   ``u_ctrl``, ``u_setstore`` to storage 70   +164.9 ps
+R0   tap to lane 0 ``c_op``                24   +424.9 ps
+R1   entry to ``corr_rd_data``             40   +120.6 ps
+R2   entry to ``save_rd_data``             40   +124.2 ps
+R3   entry to ``axi_rd_data``              40   +246.9 ps
+W0   ``u_corr`` to storage                 42   +236.8 ps
+W1   ``u_ctrl``, ``u_setstore`` to storage 70   +179.1 ps
 ==== ===================================== ==== ===========
 
-Global route left no overflow over the fence (10,058 gcells, mean congestion 65.4%). The
-router's earliest marker file, after its second pass, had 16.0 markers per 100 µm² over the
-fence and 7.3 outside, all of which the later passes removed.
+The file itself (storage, read ports and write logic) takes 564.8 µm² in 3,672 cells, 781
+of them registers. Beside it the sample history takes 270.8 µm² and lane 0 1,022.0 µm².
+Global route left no overflow over the fence (9,682 gcells, mean congestion 67.5%). The
+router's earliest marker file, after its second pass, had 17.4 markers per 100 µm² over the
+fence and 10.6 outside, all of which the later passes removed.
 
 Estimates
 ---------

@@ -38,6 +38,10 @@ r14   patch, first sign-off (s)        da64dd0        −7.5     −21.5      n/
 r14   patch, sign-off (t)              a72da5b        +13.1    0          +6.4   n/a        fail  8,984      70,516
 r15   base from empty folder (u)       1d96831        +12.8    0          +6.1   n/a        pass  8,981      70,497
 r15   patch, make signoff (v)          9edb679        +13.1    0          +6.4   n/a        pass  8,984      70,516
+r16   global route (w)                 7353efd        −42.8    −714.9     (f)    0          n/a   n/a        73,422
+r16   ECO at SS and FF (x)             7353efd        +16.1    0          +0.5   n/a        0     n/a        73,423
+r16   first sign-off (y)               561d14a        +16.1    0          +0.5   n/a        pass  8,960      70,599
+r16   release sign-off (z)             31f72bc        +16.1    0          +0.5   n/a        pass  8,960      70,599
 ===== ================================ ============== ======== ========== ====== ========== ===== ========== ========
 
 (a) The RTL of f3f4435, where ``LANES`` was 2, with the flow scripts of e739479.
@@ -91,6 +95,15 @@ r15   patch, make signoff (v)          9edb679        +13.1    0          +6.4  
     release 1.0.1 (runs/r15_release_1_1.rst).
 (v) The patch with its second router pass on that base, and ``make signoff``. Sign-off's
     routing and drc pass; rtl stays open with a 'tool:' reason.
+
+(w) Release 1.2 from an empty build folder (runs/r16_release_1_2.rst). The AXI group's
+    worst path reads the AXI registers' latency at the fast corner with both corners loaded.
+(x) Setup and hold at SS from the ECO stage's SS session, hold at FF from its FF session.
+    The DRC figure is the router's count at the end of the FF session; the SS session had
+    left 258.
+(y) ``make signoff`` on a copy of the layout; sign-off failed electrical (10 pins over the
+    slew limit at SS), and the netlist simulation's negative case did not find the flag flop.
+(z) With the slew stage; SIGNOFF OPEN, open: electrical (7 pins at 332 to 339 ps).
 
 Hold is judged only after the clock tree, and DRC only after routing. Cell counts exclude
 the 2,810 tap cells, and from r07 on the five macros too.

@@ -8,67 +8,63 @@ into one composite stream for the DAC at 531.25 Msps. A block LMS engine compare
 reference samples with the observation receiver's feedback and corrects the equalizer taps.
 The block has five fakeram macros, an AXI4-Lite register interface and full scan.
 
-![patched layout, the cells of the patch ringed](runs/r15_patch.png)
+![final layout of release 1.2, the cells that are not LVT ringed (red: SLVT)](runs/r16_final.png)
 
-Release 1.1 adds `STATUS` bit 10, `clipped`, which tells software that the combiner has
-saturated the composite. It was made as a functional patch on the signed-off layout of
-release 1.0.1, without a new synthesis, floorplan, placement or clock tree: 19 cells added,
-none moved, the 79 nets that the patch changed or crossed routed again, and 25 neighbouring
-nets moved by a second router pass for corner spacing (runs/r15_release_1_1.rst).
+Release 1.2 is the block laid out again from synthesis with three RTL mends: an update or
+restore started just after an abort no longer takes over the aborted engine's held
+coefficient write, a second abort or an abort at an update's last commit no longer holds
+`busy` past its bound, and a register write, command or clear answered OKAY just before an
+AXI reset reaches the slave is carried out. The AXI port budgets now count from
+`s_axi_aclk` at its port (runs/r16_release_1_2.rst).
 
-**Release 1.1 is not signed off.** Its run r15 built it with `make signoff` from an empty
-build folder, base included, and every project part passed. The command's verdict is
-`SIGNOFF OPEN libeccio_duc (not signed off): 28 passed; open: rtl`. The one open check is
-`rtl`, which the command cannot judge on this design: its verdict changes between netlists
-of one synthesis (signoff/pending, 'tool:'). The project's netlist simulation stands in for
-it. `--release` fails, since it allows nothing
-open. Release 1.0.1 (1d96831) remains the signed-off release. Figures in this README come
-from r15 at 9edb679 unless a row names another run.
+**Release 1.2 is not signed off.** Its `make signoff` at 31f72bc gave `SIGNOFF OPEN
+libeccio_duc (not signed off): 27 passed; open: electrical`, and every project part passed.
+The open item is the slew of one net at SS: the inverted `test_mode`, whose 7 pins reach
+332 to 339 ps against 320 ps (signoff/pending). rtl and equiv pass, with no point left to
+random runs. `--release` fails, since it allows nothing open. Release 1.0.1 (1d96831)
+remains the signed-off release. Figures in this README come from r16 at 31f72bc unless a
+row names another run.
 
 ## Releases
 
 | release | commit | run | verdict | what changed |
 |---|---|---|---|---|
 | 1.0 | 704c645 | r10, clean rebuild | `signoff`: SIGNOFF PASS; `make signoff` failed in the project's clock report (`clk` 357.7 ps at SS) | first release |
-| 1.0.1 | 1d96831 | r11 (0622922, on r10's build folder); clean run in r15 | r11: `make signoff` and `--release`: SIGNOFF PASS; r15, from an empty folder: SIGNOFF PASS, 28 passed, with r11's figures, every project part passed | clock balance stage after routing; layout inputs of 0622922 |
-| 1.1 (candidate) | 9edb679 | r15, from an empty folder | `make signoff`: SIGNOFF OPEN, 28 passed, open: rtl ('tool:'), every project part passed; `--release`: SIGNOFF FAIL, 29 passed, failed: rtl (no open item is allowed there) | clip flag (r13 RTL), patched into 1.0.1's layout with a second router pass |
+| 1.0.1 | 1d96831 | r11; clean run in r15 | SIGNOFF PASS, every project part passed, also from an empty folder (r15) | clock balance stage after routing |
+| 1.1 | 9edb679 | r15, from an empty folder | `make signoff`: SIGNOFF OPEN, open: rtl ('tool:'); `--release`: SIGNOFF FAIL on rtl; not signed off | clip flag (r13 RTL), patched into 1.0.1's layout |
+| 1.2 (candidate) | 31f72bc | r16 | `make signoff`: SIGNOFF OPEN, 27 passed, open: electrical (slew of one net at SS), every project part passed; `--release`: @@RELEASE_SHORT@@ | abort and AXI reset mends, AXI budgets against `s_axi_aclk`, laid out again from synthesis |
 
-Release 1.0 is superseded by 1.0.1. The project's own clean run of 1d96831 is the base build
-of r15: `make base` checked it out into an empty build folder and its `make signoff` gave
-`SIGNOFF PASS libeccio_duc: 28 passed` in 84 minutes, with setup +12.844 ps, hold
-+6.131 ps, 341,023 µm of wire, 70,497 placed cells and 49.563 mW, the figures of r11. An
-earlier clean clone of 1d96831, tried as a new user would, gave the same (r12 record).
+Release 1.1's rtl failure was not traced (r16 record). Its patch flow runs at 7b7ccfd.
 
 ## Targets and results
 
-Figures come from r15, the run of the release 1.1 candidate from an empty build folder
-(runs/r15_release_1_1.rst), judged by `signoff` with `--record` into runs/signoff.csv, on
-the layout of release 1.0.1 with the patch. The RTL is 1e1d696. `LANES` = 1. The design is flat, so the timing that
-`signoff` reports is the flat timing of the whole block.
+Figures come from r16 (runs/r16_release_1_2.rst), judged by `signoff` with `--record` into
+runs/signoff.csv. `LANES` = 1. The design is flat, so the timing that `signoff` reports is
+the flat timing of the whole block.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 °C, OCV 5%, extracted | 941.176 ps | setup +13.1 ps at SS, +261.2 ps at TT, +322.6 ps at FF, both modes | signoff, r15 |
-| hold | 0 ps, 8 ps uncertainty | +18.0 ps at SS, +12.7 ps at TT, +6.4 ps at FF, both modes | signoff, r15 |
-| slew, capacitance, port buffers | Liberty's limits, a buffer at each port | pass; 120 port buffers | signoff electrical, r15 |
-| cells | about 50,000 placed (`LANES` 1 to 3) | 70,516 after routing, taps, fill and macros aside (62,624 synthesised from 1e1d696) | signoff size, r15 |
-| utilization at start | 50% | 49.3% at the floorplan | r10 floorplan |
-| outline | 1.6:1 east-west, at most 25,275 µm² | 200.88 × 125.82 µm (1.60:1), 25,275 µm² | signoff goals, r15 |
+| core clock, SS 0.63 V 100 °C, OCV 5%, extracted | 941.176 ps | setup +16.1 ps at SS, +278.5 ps at TT, +334.7 ps at FF, both modes | signoff, r16 |
+| hold | 0 ps, 8 ps uncertainty | +17.1 ps at SS, +6.3 ps at TT, +0.5 ps at FF, both modes | signoff, r16 |
+| slew, capacitance, port buffers | Liberty's limits, a buffer at each port | **open**: 7 pins of the inverted `test_mode` at 332 to 339 ps at SS against 320 ps (pending); capacitance and port buffers pass | signoff electrical, r16 |
+| cells | about 50,000 placed (`LANES` 1 to 3), synthesis at most 75,000 | 70,599 after routing, taps, fill and macros aside; 60,769 synthesised (58,292 logic) | signoff size, r16 |
+| utilization at start | 50% | 48.8% of the outline sized at RTL freeze; 55.9% placed, macros included | floorplan check, r16 |
+| outline | 1.6:1 east-west, at most 25,275 µm² | 200.88 × 125.82 µm (1.60:1), 25,275 µm² | signoff goals, r16 |
 | update of all taps | 16,500 cycles | 8,226 (8 taps) | bench workload |
 | composite interval | 2 cycles | 2 | bench workload |
 | equalizer latency | 28 cycles | 21 (RTL assertion) | bench, all runs |
-| coverage, lines / branches | 90% | 99.7% / 99.5% | signoff coverage, r15 |
-| mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | signoff mutants, r15 |
-| SLVT share | at most 28% of cells | 7 of 70,516 cells, all clock cells; one RVT clock gate | `check_vt_share.py`, r15 |
-| pins by edge, macro orientation, fence, routing layers, chains | the plan's floorplan | 116 of 116 items pass on the final database | floorplan check, r15 |
-| register file | area, slack per read port, overflow over its region | R0 to R3 +417.8, +101.0, +246.8, +230.8 ps at SS; 0 overflow over the fence | `make rf-final`, r15 |
-| insertion delay, SS, extracted | 350 ps (`clk`), 420 ps (`axi_clk`) | 344.2 ps and 332.0 ps | clock report, r15 |
-| skew, SS and FF, extracted | 80 ps per domain | `clk` 73.7 ps at SS, 58.2 ps at FF; `axi_clk` 13.6 ps at SS, 8.2 ps at FF | clock report, r15 |
-| scan shift, eight chains | every chain shifts | 8 of 8 pass on the final netlist, and the four broken netlists fail | `make scan-sim`, r15 |
-| routing, DRC, LVS | clean | pass, after the second router pass over the patch (r14 had 28 routing and 14 DRC corner-spacing markers there) | signoff, r15 |
-| IR drop, power | 3% per rail | 1.36% (9.5 mV) at 49.6 mW on the workload, 24.1 mW of it the fakerams' stated power, so an estimate | signoff, r15 |
-| equivalence, gate-level simulation | final netlist equals RTL | equiv, structure, crossings and gatesim pass; rtl **open** on 66 halfband registers ('tool:', pending); the clip and workload runs pass on the final netlist under Icarus | signoff and `make netlist-sim`, r15 |
-| functional patch | no cell moved, only changed nets rerouted | 19 cells added, 0 moved or removed, 102 nets rerouted (77 of the patch's 79 and 25 neighbours, within an allowance of 40) | signoff frozen, r15 |
+| coverage, lines / branches | 90% | 99.7% / 99.5% | signoff coverage, r16 |
+| mutants, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | signoff mutants, r16 |
+| SLVT share | at most 28% of cells | 13 of 70,599 cells (11 clock cells, 2 slew drivers) | `check_vt_share.py`, r16 |
+| pins by edge, macro orientation, fence, routing layers, chains | the plan's floorplan | 116 of 116 items pass on the final database | floorplan check, r16 |
+| register file | area, slack per read port, overflow over its region | 564.8 µm² (3,672 cells, 781 of them registers); R0 to R3 +424.9, +120.6, +124.2, +246.9 ps at SS; 0 overflow over the fence | `make rf-final`, r16 |
+| insertion delay, SS, extracted | 350 ps (`clk`), 420 ps (`axi_clk`) | 344.8 ps and 323.5 ps, after 11 balance swaps (368.9 ps before) | clock report, r16 |
+| skew, SS and FF, extracted | 80 ps per domain | `clk` 68.7 ps at SS, 52.3 ps at FF; `axi_clk` 13.3 ps at SS, 8.0 ps at FF | clock report, r16 |
+| AXI port budgets | 940 ps each way, from `s_axi_aclk` at its port | pass; `s_axi_aclk` reaches its pin at 335.0 ps at SS, 198.9 ps at FF | signoff slack, views check, r16 |
+| scan shift, eight chains | every chain shifts | 8 of 8 pass on the final netlist, and the four broken netlists fail | `make scan-sim`, r16 |
+| routing, DRC, LVS | clean | pass | signoff, r16 |
+| IR drop, power | 3% per rail | 1.33% (9.3 mV) at 49.2 mW on the workload, 24.1 mW of it the fakerams' stated power, so an estimate | signoff, r16 |
+| equivalence, gate-level simulation | final netlist equals RTL | equiv, rtl (no point left to random runs), structure, crossings and gatesim pass; the clip and workload runs pass on the final netlist under Icarus | signoff and `make netlist-sim`, r16 |
 
 Figures that involve a fakeram pin rest on its typical-only timing view with a 10% derate,
 and are estimates.
@@ -77,107 +73,55 @@ and are estimates.
 
 Closed:
 
-- Specification, interface, unit notes, integration notes and the review table in `doc/`,
-  with the clip flag (interface, clip flag) and the release 1.1 review findings.
-- Bit-exact Python model with self-tests, the clip flag included, and the two-sided echo
-  demonstration.
+- Specification, interface, unit notes, integration notes and the review table in `doc/`.
+- Bit-exact Python model with self-tests and the two-sided echo demonstration.
 - Full RTL at every `LANES` value, with `LANES` = 1 chosen after the first synthesis
-  (runs/r01_first_synthesis.rst), and the two RTL changes after freeze with their bench
-  runs (r09, r13).
+  (runs/r01_first_synthesis.rst), and the RTL changes after freeze with their bench runs
+  (r09, r13, r16).
 - Self-checking testbench (twelve runs, the most that `signoff` takes), mutants and coverage
   under `signoff`, the equalizer test at `LANES` = 1, 2 and 3, the top-level bench at
   `LANES` = 2 and 3 (`make lanes`; CI runs `LANES` = 2), the four-state reset run and the
-  `REFUSED` saturation test. The run `clip` checks sums that just fit, the words that leave
-  two edges before, at and two edges after a clear's handshake edge, writes of 0, a refused
-  write, both resets and both bands near full scale (r13).
-- Release 1.1 as a patch on release 1.0.1's layout (`make base patch`, r14, r15): the base
-  is built and signed off in its own checkout of 1d96831 inside the build folder, and its
-  figures equal r11's (r15, from an empty folder). The patch script finds its objects by
-  query, adds 19 cells on fill sites, puts the two new registers on chains and clock leaves
-  of their own domains, and routes only the 79 nets it changed or laid a cell under, with a
-  check that fails when any other net changes (seen to fail with one patch net left off its
-  list, r14). A second router pass (`patch_fix.tcl`) over a window around the patch, with
-  every net regular, repairs the corner spacing that the first pass leaves against its held
-  neighbours, changing 25 other nets within an allowance of 40 (seen to fail at 0, `make
-  patch-fix-test`). Both passes take 12 minutes at 8 threads (r15). Sign-off's frozen check
-  against the base: 19 cells added, 0 removed, resized or moved, 102 nets rerouted.
-- The fresh-session router markers (789 on r11) are traced to the checker's tile margins
-  (r14), and `make patch-drc` finds 0 on the base in the patch session (r15, 14 minutes).
-- Clock targets after routing: the clock balance stage of release 1.0.1 (r11), and the
-  patched layout's clock report at SS and FF with the new sinks (r15).
-- Constraints for the `func` and `shift` modes, and the project's own stages from synthesis
-  to GDS and hand-off views (below).
-- Timing, electrical, routing, DRC, LVS, power grid, IR drop, equivalence with the
-  resynthesised RTL, gate-level simulation, scan shift with its negative cases, hand-off
-  views with the Liberty arc check, and the register file report: see the targets above and
-  the sign-off of r15.
-- CI: `.ci/run` runs `make ci`. A clean clone of ec4c189 with an empty HOME passed in 696 s
-  (12 minutes) on this machine; the commits after it change only a run record and the
-  README.
+  `REFUSED` saturation test. The runs `capture_abort` and `reset_alone` hold the cases of
+  release 1.2's three mends, each seen to fail on 1e1d696 (r16).
+- Constraints for the `func` and `shift` modes, with the AXI ports against `s_axi_aclk`,
+  and the project's own stages from synthesis to GDS and hand-off views (below).
+- The rtl check passes files.synth and the final database of one synthesis with no point
+  left to random runs. Its earlier failures came from nets named after ports in the layout
+  netlists, which the final stage renames (r16).
+- Release 1.2's layout from synthesis: `make signoff` from an empty build folder built every
+  stage at 7353efd, whose layout inputs equal the release commit's, and the release's
+  `make signoff` reused them by content. The stages after the clock balance (the new slew
+  stage, final, GDS and views) and every check ran at 31f72bc (r16).
+- Timing, routing, DRC, LVS, power grid, IR drop, equivalence, gate-level simulation, scan
+  shift with its negative cases, hand-off views with the Liberty arc check, the register file
+  report with its area, and the clock targets: see the targets above.
+- CI: `.ci/run` runs `make ci`. A clean clone of 2406fea with an empty HOME passed in 624 s
+  (10 minutes) on this machine. The commits after it change no file that CI runs before its
+  placement, except the netlist simulation's master list and the slew stage, which CI does
+  not run.
 
 Open:
 
-- `rtl` stands open with a 'tool:' reason. In r15 it reports 66 registers of `u_hb0.u_hb3`
-  whose next state differs from the RTL, and two registers of the RTL's `u_hb2` without a
-  partner, as in r14, although the patch does not touch the halfbands and `equiv` of the
-  same layout against the resynthesised RTL passes. On release 1.0.1 the check passed the
-  final database (r11, r15's base) but failed the placed database of the same synthesis with
-  143 registers, and a fresh synthesis of the release 1.1 RTL fails it with 112 (r15). The
-  cause inside the check was not found. `make netlist-sim` stands in: the testbench's clip
-  and workload runs pass on the final netlist under Icarus, and the clip run fails on the
-  base's netlist, which lacks the flag.
-- `make signoff` of r15 ran in one build folder whose checkout moved from 641a1d1 (base) to
-  the release commit while it ran, and its signoff-run part was repeated after the fix that
-  builds files.synth (runs/r15_release_1_1.rst). It was not repeated as one command at one
-  commit from an empty folder.
-- The tree stage of the base misses the insertion target on its own estimate (366.4 ps for
-  `clk` at SS in r10), and the routed clock depends on the balance stage.
-- `make patch-drc` takes 14 minutes and 12.4 GB, so it is not part of `make signoff`.
-
-## Sign-off of release 1.1 (r15)
-
-r15 started from an empty build folder on this machine. `make base` ran at 641a1d1, and
-`make patch final gds` and `make signoff` at the commits after it, which change no input of
-a layout stage (runs/r15_release_1_1.rst):
-
-    make base (1d96831 in build/base/src): SIGNOFF PASS libeccio_duc: 28 passed;
-        not applicable: lock, frozen, antenna, rebuilt, levels, faults (5,018 s)
-    make patch: Route: 79 patch nets routed, 0 left unrouted, 0 other nets changed
-        (allowed 0), 0 markers, 292 s; Fix: 3 patch nets and 25 other nets changed
-        (allowed 40), 0 patch nets unrouted, 0 markers, 386 s
-    make signoff (9edb679, SIGNOFF_ARGS="-j 8 --record"): SIGNOFF OPEN libeccio_duc (not
-        signed off): 28 passed; open: rtl; not applicable: antenna, rebuilt, levels,
-        faults, record; every other part passed; make signoff exited 0 (2,390 s)
-    signoff run --release (9edb679): SIGNOFF FAIL libeccio_duc (not signed off): 29 passed;
-        failed: rtl; not applicable: antenna, rebuilt, levels, faults
-
-The first `make signoff` failed in its signoff-run part (gatesim, size and equiv), because
-files.synth, the synthesis of the release RTL, had not been built in an empty folder.
-signoff-run now builds it first. r14 (a72da5b) had run on a copy of r11's build folder and
-failed rtl, routing and drc (runs/r14_clip_patch.rst).
-
-## Sign-off of release 1.0.1 (r11)
-
-`make signoff` ran at 0622922 on the r10 build folder, where every stage up to the ECO has
-the same inputs, so the clock balance and every stage after it were rebuilt:
-
-    make signoff (0622922, SIGNOFF_ARGS="-j 8 --record"): SIGNOFF PASS libeccio_duc:
-        28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-        every other part passed; make signoff exited 0 (48 minutes)
-    signoff run --release (0622922): SIGNOFF PASS libeccio_duc: 29 passed; not applicable:
-        frozen, antenna, rebuilt, levels, faults
-
-`make views` builds the hand-off views from the final database into `build/flow/views/`:
-GDS, LEF, netlist, Liberty at SS and FF, SPEF at SS and FF and the SDC of the `func` and
-`shift` modes. doc/integration.rst gives what the SoC needs to use them.
+- Slew at SS on the inverted `test_mode` net (INVx1 `_057589_`, six loads across 60 µm):
+  7 pins at 332 to 339 ps against 320 ps, after the slew stage moved its driver to SLVT
+  (382 ps before). A stronger driver or a buffer needs the net routed again, and the ECO
+  stage routes only over the whole die. It stands in signoff/pending, and release 1.2 is not
+  signed off.
+- `make signoff` was not run as one command from an empty build folder at the release
+  commit. The empty-folder run at 7353efd built the layout (2 h 30 min to the final
+  database, 83 minutes of it in the two ECO routes), and two later commits fixed the
+  project's own scripts that its sign-off part showed (runs/r16_release_1_2.rst).
+- The spare cells and the clock tree with margin of the release 1.2 review (findings 21, 22
+  and 24) were not built.
 
 ## RTL freeze
 
 The RTL was frozen at bc36e16 and moved to 21aa47c (r09: a command accepted in the cycle a
-core reset started was carried out after it) and to 1e1d696 for release 1.1 (r13: the clip
-flag, on a change request). Each change has its reason and its bench run in runs/: the run
-`core_reset_edge` fails on bc36e16, and the run `clip` fails on 1d96831 and on an RTL that
-loses the word at the clear's handshake edge. Every later RTL change needs such a record.
+core reset started was carried out after it), to 1e1d696 for release 1.1 (r13: the clip
+flag, on a change request) and to e179bd8 for release 1.2 (r16: the abort and AXI reset
+mends). Each change has its reason and its bench run in runs/: the run `core_reset_edge`
+fails on bc36e16, the run `clip` fails on 1d96831, and the new parts of `capture_abort` and
+`reset_alone` fail on 1e1d696. Every later RTL change needs such a record.
 
 ## Known weaknesses
 
@@ -197,14 +141,29 @@ These were found by tests, by unit benches or by reasoning, and are not fixed:
   takes the old or the reset value there. In the RTL every such register read is answered
   before the reset. A read inside the map handshaken on that edge is refused with SLVERR,
   which the run checks, and one outside the map gets DECERR.
-- Hold at FF has 6.1 ps to spare (r11), on a scan path from the NCO accumulator to
-  `freq1[4]_reg`. A block-level hold margin for flat timing at the SoC is not left.
+- Hold at FF has 0.5 ps to spare (r16). A block-level hold margin for flat timing at the
+  SoC is not left.
 - The clock balance stage chooses its swaps at SS alone, on the ECO stage's extraction. FF
   is judged afterwards by the clock report and sign-off, not by the stage.
 - The SS and FF SPEF views carry the same parasitics, because the kit's extraction rules
   have one corner. Sign-off also serves both corners with one set of rules.
-- The ECO stage of the base flow (`make eco`) still routes with the router's first passes
-  over the whole die; release 1.1's patch route replaced it for functional patches.
+- The ECO stage (`make eco`) routes with the router's passes over the whole die, starting
+  from the fresh-session markers. In r16 one hold buffer at SS cost 60 minutes of routing
+  and left 258 markers, which the FF session's 23 minutes cleared. The patch route of
+  release 1.1 (`flow/scripts/patch_route.tcl`) routes only the changed nets and is not used
+  here.
+- Scan stitching, the output port buffers and the forwarded clock leave internal nets with
+  port names, which a netlist written before the final stage joins to the ports. The final
+  stage renames them, so every earlier database fails `rtl` and `equiv` as written (r16).
+- The tree stage still misses the insertion target on its own estimate (368.9 ps for `clk`
+  at SS on the ECO's extraction in r16), and the routed clock meets 350 ps only through the
+  balance stage's 11 swaps.
+- An abort handshaken 2 edges before an update's last commit lets that commit happen and
+  ends `busy` by the abort's bound, 6 edges after the commit, where the model ends the
+  update 1 edge after it. The specification allows both, and no bench run reads `STATUS` at
+  that edge (r16).
+- `make lint` stops on the kit clock gate, which it has no model for, and on five `-Wall`
+  warnings (unused address bits 1:0 among them).
 - The command's default mutant draw holds no mutant in the clip flag's lines. With
   `--seed 3` it drew one (a sum bit stuck at 1 in `word_clips`), which `clip` caught, and
   ten of eleven hand-made mutants of the new logic fail the bench. The eleventh, the core
@@ -213,14 +172,8 @@ These were found by tests, by unit benches or by reasoning, and are not fixed:
 - Three rules of the clip flag are not driven by the bench: a clear handshaken at the last
   `s_axi_aclk` edge before an AXI reset reaches the slave, a clear still pending when a core
   reset takes effect, and a `STATUS` write with address and data on different edges.
-- The second router pass of the patch counts two clock nets among the 25 other nets it
-  changed, although every clock wire whose shapes it left alone is put back (r15). Why
-  their wire records still differ was not traced.
-- `make netlist-sim`, which stands in for the rtl check, runs two of the bench's twelve
-  runs on the final netlist, because the workload alone takes 10 to 13 minutes under
-  Icarus.
-- The clip flag's clear register sits about 180 µm from the combiner, so `clip_n` crosses
-  the block through one repeater on its way there (r14).
+- `make netlist-sim` runs two of the bench's twelve runs on the final netlist under Icarus,
+  because the workload alone takes 10 to 13 minutes there.
 - The halfband generator reproduces the specification's integers with reweighting settings
   chosen to match them, so it shows that the table is a near-equiripple design, not how it
   was first made.
@@ -250,23 +203,20 @@ The layout flow, outside CI, runs in stages:
 | `make route` | detailed route to the end, antennas, extraction | see runs/runs.rst (14 threads) |
 | `make eco` | hold repair on the routed database, one corner a session (with `ECO_REPAIR=1` also slew and output buffers), routing only the changed nets | minutes |
 | `make balance` | clock cells moved between LVT, SLVT and RVT on the routed database at SS (no wire moves); routed clock report | 6 min |
-| `make base` | release 1.0.1 checked out into `build/base/src`, built and signed off there with its own `make signoff` | 84 min (r15) |
-| `make patch` | the clip flag patched into the base's final database, its 79 nets routed (clip_patch.tcl, patch_route.tcl), then a second router pass over the patch's window (patch_fix.tcl) | 12 min at 8 threads (r15) |
-| `make patch-drc` | the router's check in the patch session on the base, with tiles at two offsets | 14 min at 4 threads, 12 GB (r15) |
-| `make patch-fix-test` | the second router pass with no allowance for other nets, which must fail | 6 min at 8 threads, 15 GB (r15) |
-| `make final gds views` | final database of the patched layout, GDS and hand-off views | 10 min |
-| `make signoff` | the base and the patch, then the project's own checks and `signoff run` | 2 h 20 min from an empty folder (r15, in parts) |
+| `make final gds views` | final database, GDS and hand-off views | 10 min |
+| `make signoff` | the whole layout from synthesis, the project's own checks and `signoff run` | see the README's sign-off section |
 
-At release 1.1 the final stage reads the patch (`FINAL_INPUT`). The stages from
-floorplan to balance build a layout of the new RTL, which is not the release; CI runs them
-up to placement.
+Release 1.1's patch flow (`make base`, `make patch`, `make patch-drc`, `make patch-fix-test`)
+builds release 1.0.1 in its own checkout and patches the clip flag into it. Its make file
+(`flow/patch.mk`) and scripts stay in the tree, outside the build and CI, and run at
+7b7ccfd.
 
 `make signoff` runs the GDS and views, the Liberty arc check (`make views-check`), the
 targets that the command does not measure (outline, pin sides, macros, utilization and taps
 on the final database, insertion delay and skew per domain after routing, the SLVT share),
 the scan shift simulation and its negative cases, the four-state run, the testbench's clip
-and workload runs on the final netlist under Icarus and its negative case on the base's
-netlist (`make netlist-sim netlist-sim-test`), every check of the command in both modes, and the register file report on the final database with sign-off's
+and workload runs on the final netlist under Icarus and its negative case on a copy of it
+with the clip flag flop's D tied low (`make netlist-sim netlist-sim-test`), every check of the command in both modes, and the register file report on the final database with sign-off's
 SS parasitics (`make rf-final`) and its negative case. It fails if any of them fails or
 cannot run.
 
@@ -275,8 +225,7 @@ Other targets: `make lint`, `make bench`, `make lanes` (top-level bench at `LANE
 `make clock-report`, `make slew-compare` (global-route slew against extraction), `make
 spef-compare` (the flow's extraction against sign-off's), `make final-check-test`,
 `make gds-check-test`, `make views-check-test`, `make worst-paths`, `make flavor-picture`
-(the final layout with the cells that are not LVT ringed), `make patch-picture` (the
-patched layout with the patch's cells ringed), `make route-drc` (the router's check in a
+(the final layout with the cells that are not LVT ringed), `make route-drc` (the router's check in a
 fresh session on the routed database).
 
 ## Tools
