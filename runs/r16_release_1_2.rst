@@ -184,7 +184,10 @@ GDS, views and every project part ran at this commit::
 
 ``signoff run --release`` at aa3332d, with the recorded figures::
 
-    @@RELEASE_LINE@@
+    SIGNOFF FAIL libeccio_duc (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` passed there (18 of 18 items), and electrical failed on the same 7 pins, since
+``--release`` allows no open item.
 
 Before and after
 ----------------

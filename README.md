@@ -32,7 +32,7 @@ row names another run.
 | 1.0 | 704c645 | r10, clean rebuild | `signoff`: SIGNOFF PASS; `make signoff` failed in the project's clock report (`clk` 357.7 ps at SS) | first release |
 | 1.0.1 | 1d96831 | r11; clean run in r15 | SIGNOFF PASS, every project part passed, also from an empty folder (r15) | clock balance stage after routing |
 | 1.1 | 9edb679 | r15, from an empty folder | `make signoff`: SIGNOFF OPEN, open: rtl ('tool:'); `--release`: SIGNOFF FAIL on rtl; not signed off | clip flag (r13 RTL), patched into 1.0.1's layout |
-| 1.2 (candidate) | 31f72bc | r16 | `make signoff`: SIGNOFF OPEN, 27 passed, open: electrical (slew of one net at SS), every project part passed; `--release`: @@RELEASE_SHORT@@ | abort and AXI reset mends, AXI budgets against `s_axi_aclk`, laid out again from synthesis |
+| 1.2 (candidate) | 31f72bc | r16 | `make signoff`: SIGNOFF OPEN, 27 passed, open: electrical (slew of one net at SS), every project part passed; `--release` (aa3332d): SIGNOFF FAIL, 28 passed, failed: electrical | abort and AXI reset mends, AXI budgets against `s_axi_aclk`, laid out again from synthesis |
 
 Release 1.1's rtl failure was not traced (r16 record). Its patch flow runs at 7b7ccfd.
 
@@ -201,10 +201,11 @@ The layout flow, outside CI, runs in stages:
 | `make tree cts hold` | clock tree, its hookup and repair, port buffers, hold at FF then SS alone, clock report | 14 min |
 | `make grt` | global route with slew, setup and hold repair | 14 min |
 | `make route` | detailed route to the end, antennas, extraction | see runs/runs.rst (14 threads) |
-| `make eco` | hold repair on the routed database, one corner a session (with `ECO_REPAIR=1` also slew and output buffers), routing only the changed nets | minutes |
+| `make eco` | hold repair on the routed database, one corner a session (with `ECO_REPAIR=1` also slew and output buffers), routing the changed nets with the router's passes over the whole die | none when nothing is repaired, 83 min for one buffer (r16) |
 | `make balance` | clock cells moved between LVT, SLVT and RVT on the routed database at SS (no wire moves); routed clock report | 6 min |
 | `make final gds views` | final database, GDS and hand-off views | 10 min |
-| `make signoff` | the whole layout from synthesis, the project's own checks and `signoff run` | see the README's sign-off section |
+| `make slew` | drivers of pins over the slew limit at SS moved to SLVT on the balanced database (no wire moves) | 1 min |
+| `make signoff` | the whole layout from synthesis, the project's own checks and `signoff run` | 2 h 30 min to the final database from an empty folder, then 31 min (r16) |
 
 Release 1.1's patch flow (`make base`, `make patch`, `make patch-drc`, `make patch-fix-test`)
 builds release 1.0.1 in its own checkout and patches the clip flag into it. Its make file
