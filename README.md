@@ -34,7 +34,9 @@ row names another run.
 | 1.1 | 9edb679 | r15, from an empty folder | `make signoff`: SIGNOFF OPEN, open: rtl ('tool:'); `--release`: SIGNOFF FAIL on rtl; not signed off | clip flag (r13 RTL), patched into 1.0.1's layout |
 | 1.2 (candidate) | 31f72bc | r16 | `make signoff`: SIGNOFF OPEN, 27 passed, open: electrical (slew of one net at SS), every project part passed; `--release` (aa3332d): SIGNOFF FAIL, 28 passed, failed: electrical | abort and AXI reset mends, AXI budgets against `s_axi_aclk`, laid out again from synthesis |
 
-Release 1.1's rtl failure was not traced (r16 record). Its patch flow runs at 7b7ccfd.
+Release 1.1's 'tool:' reading of its rtl failures was wrong for the placed databases, whose
+nets named after ports the check rightly refused (r16). Its failure on the patched final
+database was not traced. Its patch flow runs at 7b7ccfd.
 
 ## Targets and results
 
