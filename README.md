@@ -97,10 +97,9 @@ Closed:
 - Timing, routing, DRC, LVS, power grid, IR drop, equivalence, gate-level simulation, scan
   shift with its negative cases, hand-off views with the Liberty arc check, the register file
   report with its area, and the clock targets: see the targets above.
-- CI: `.ci/run` runs `make ci`. A clean clone of 2406fea with an empty HOME passed in 624 s
-  (10 minutes) on this machine. The commits after it change no file that CI runs before its
-  placement, except the netlist simulation's master list and the slew stage, which CI does
-  not run.
+- CI: `.ci/run` runs `make ci`. A clean clone of c29f4df with an empty HOME passed in 675 s
+  (11 minutes) on this machine. The commits after it change only the README and the r16
+  record.
 
 Open:
 
