@@ -110,7 +110,7 @@ Resets
 - ``rst_n`` and ``s_axi_aresetn`` are asynchronous, active low, and must be at least 4
   ``clk`` cycles long. Both are synchronized inside by two flip-flops on ``clk``.
 - A core reset takes effect at the third ``clk`` edge after ``rst_n`` falls. An AXI write
-  handshaken on that edge is refused with SLVERR, and one taken earlier but not yet acted on
+  handshaken on that edge is refused (SLVERR, or DECERR outside the map), and one taken earlier but not yet acted on
   by the core is dropped.
 - An AXI reset alone carries out every register write, command and ``STATUS`` clear whose
   handshake came before the ``s_axi_aclk`` edge at which ``s_axi_aresetn_out`` falls, even

@@ -206,8 +206,8 @@ Where requests meet
   A later read returns the new value.
 - A command while another runs: refused (SLVERR), except abort.
 - An abort while idle: accepted, does nothing.
-- An abort that meets the completion of a capture either finds it complete or stops it, and
-  either outcome is whole.
+- An abort that meets the completion or the failure of a capture either finds it ended or
+  stops it, and either outcome is whole.
 - Capture writes and correlator reads of the capture macros cannot meet, because a capture
   and an update never run together.
 - A core reset takes effect at the third rising edge of ``clk`` after ``rst_n`` falls (the

@@ -247,7 +247,9 @@ is later. The latest such write is requested 2 edges after the handshake and can
 edges for its commit, so ``busy`` falls at most 22 cycles after the handshake. Until then an
 update, a restore and an AXI coefficient write are refused, so the next operation never
 meets the aborted one at the file. A second abort does not extend the wait, and an engine
-that finishes during it ends ``busy`` as it would without the abort. An aborted capture
+that finishes during it ends ``busy`` as it would without the abort. An update finishes
+during the wait only when its last tap commits by edge h+1, h being the abort's handshake
+edge. A last tap that commits later is a write already requested. An aborted capture
 clears ``capture_valid``. Taps that an aborted update had already committed keep their new
 values.
 

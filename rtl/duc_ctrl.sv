@@ -143,7 +143,7 @@ module duc_ctrl #(
   assign engine_finished = busy & (capture_done | capture_error | update_done | set_done);
 
   // An aborted engine keeps a coefficient request up until the file acknowledges it, which the
-  // commit rule can delay by up to 17 edges. Busy, and so the refusal of the next update,
+  // commit rule can delay by up to 18 edges. Busy, and so the refusal of the next update,
   // restore or coefficient write, lasts until that request is gone.
   assign engine_requests = update_rd_req | update_wr_req | save_rd_req | restore_wr_req;
   assign abort_ended = (abort_count == 3'd1) & ~engine_requests;

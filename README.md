@@ -160,9 +160,9 @@ These were found by tests, by unit benches or by reasoning, and are not fixed:
   at SS on the ECO's extraction in r16), and the routed clock meets 350 ps only through the
   balance stage's 11 swaps.
 - An abort handshaken 2 edges before an update's last commit lets that commit happen and
-  ends `busy` by the abort's bound, 6 edges after the commit, where the model ends the
-  update 1 edge after it. The specification allows both, and no bench run reads `STATUS` at
-  that edge (r16).
+  ends `busy` by the abort's bound, 8 edges after the handshake, as the specification's
+  Abort paragraph states. The model ends the update 1 edge after that commit instead, and
+  no bench run reads `STATUS` at that edge, so the model's error is not caught.
 - `make lint` stops on the kit clock gate, which it has no model for, and on five `-Wall`
   warnings (unused address bits 1:0 among them).
 - The command's default mutant draw holds no mutant in the clip flag's lines. With
