@@ -8,10 +8,10 @@ LATE_ECO_LIMIT   ?= 10800
 ECO_REPAIR       ?= 0
 ECO_SLOW_MARGIN  := $(if $(filter 1,$(ECO_REPAIR)),5,0)
 
-# The slow session resizes the logic driver of each pin over this slew in ps at SS on the routed
-# parasitics (eco.tcl), 20 ps inside the 320 ps limit, so that the net is routed again with the
-# hold buffers. 0 turns it off.
-ECO_SLEW_RESIZE  ?= 300
+# The slow session buffers each net whose pin is over this slew in ps at SS on the routed
+# parasitics and whose driver is a logic cell (eco.tcl), 20 ps inside the 320 ps limit, and
+# routes the buffer's nets with the hold buffers. 0 turns it off.
+ECO_SLEW_BUFFER  ?= 300
 
 # Sign-off's parasitics of a corner, when given, replace the flow's extraction in that
 # session, so that the ECO repairs what sign-off saw. Each file joins the stage's inputs.
@@ -52,7 +52,7 @@ $(eval $(call late_stage,route,$(PNR_DIR)/5_2_route.odb,$(PNR_SCRIPTS)/route.tcl
 	$(PNR_DIR)/5_1_grt.odb $(PNR_SDC_FILES),,$(LATE_ROUTE_LIMIT)))
 $(eval $(call late_stage,eco_slow,$(PNR_DIR)/5_3_eco_slow.odb,$(PNR_SCRIPTS)/eco.tcl,\
 	$(PNR_DIR)/5_2_route.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SCRIPTS)/corner.tcl $(PNR_SDC_FILES) $(ECO_SPEF_SLOW),\
-	CORNER=slow ECO_STAGE=5_3_eco_slow ECO_LOG=eco_slow ECO_INPUT=5_2_route ECO_PORTS=$(ECO_REPAIR) ECO_SLEW=$(ECO_REPAIR) ECO_SLEW_RESIZE=$(ECO_SLEW_RESIZE) ECO_HOLD_MARGIN=$(ECO_SLOW_MARGIN) ECO_SPEF=$(ECO_SPEF_SLOW),\
+	CORNER=slow ECO_STAGE=5_3_eco_slow ECO_LOG=eco_slow ECO_INPUT=5_2_route ECO_PORTS=$(ECO_REPAIR) ECO_SLEW=$(ECO_REPAIR) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_HOLD_MARGIN=$(ECO_SLOW_MARGIN) ECO_SPEF=$(ECO_SPEF_SLOW),\
 	$(LATE_ECO_LIMIT)))
 $(eval $(call late_stage,eco,$(PNR_DIR)/5_3_eco.odb,$(PNR_SCRIPTS)/eco.tcl,\
 	$(PNR_DIR)/5_3_eco_slow.odb $(PNR_SCRIPTS)/fence.tcl $(PNR_SCRIPTS)/corner.tcl $(PNR_SDC_FILES) $(ECO_SPEF_FAST),\

@@ -81,93 +81,52 @@ close $before
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} \
   > $reports_dir/${stage}_before_paths.rpt
 
-# SLEW RESIZE
+# SLEW BUFFERS
 # Repair at global route judges slew on estimated wires, and a routed wire can be longer. With
-# ECO_SLEW_RESIZE set, a logic cell that drives a pin over that slew in ps on the routed
-# parasitics moves up to the smallest equivalent cell of its flavour that brings every pin of its
-# net to 280 ps or less on the same wires. It is then placed and its nets routed again below, as a
-# new buffer is. Flops are left alone, since a new size would reroute their clock net; the slew
-# stage gives them their SLVT twin.
-proc net_slew {net} {
-  set worst 0.0
-  foreach pin [get_pins -of_objects $net] {
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-    }
-  }
-  return $worst
-}
-
-set resize_limit [expr {[info exists ::env(ECO_SLEW_RESIZE)] && $::env(ECO_SLEW_RESIZE) ne "" \
-  ? $::env(ECO_SLEW_RESIZE) : 0}]
-set resize_target 280.0
-set resizes {}
-if {$resize_limit > 0} {
-  set_max_transition $resize_limit [current_design]
+# ECO_SLEW_BUFFER set, each net with a pin over that slew in ps on the routed parasitics and a
+# logic cell as its one driver gets a BUFx4 at the driver, which takes all of the net's loads.
+# The driver stays where it is with its input net and wires, so only the buffer's two nets are
+# routed again below. A larger driver in its place would have to move and take its input net
+# with it, whose new route can be slower. Flops are left alone, since their outputs carry
+# timed paths; the slew stage gives them their SLVT twin.
+set slew_limit [expr {[info exists ::env(ECO_SLEW_BUFFER)] && $::env(ECO_SLEW_BUFFER) ne "" \
+  ? $::env(ECO_SLEW_BUFFER) : 0}]
+set slew_nets {}
+if {$slew_limit > 0} {
+  set_max_transition $slew_limit [current_design]
   set file $results_dir/${stage}_slew_violators.txt
   report_check_types -max_slew -violators > $file
   set handle [open $file]
   set lines [split [read $handle] \n]
   close $handle
   file delete $file
-  set resize_report [open $reports_dir/${stage}_slew_resize.rpt w]
+  set slew_report [open $reports_dir/${stage}_slew_buffers.rpt w]
   set seen {}
   foreach line $lines {
     if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew]} continue
     set net [get_nets -of_objects [get_pins $pin]]
+    set name [get_full_name $net]
+    if {$name in $seen} continue
+    lappend seen $name
     set drivers [get_pins -of_objects $net -filter "direction == output"]
     if {[llength $drivers] != 1} {
-      puts $resize_report "skip $pin at $slew ps: [llength $drivers] drivers"
+      puts $slew_report "skip $pin at $slew ps: [llength $drivers] drivers"
       continue
     }
     set cell [get_cells -of_objects $drivers]
-    set name [get_full_name $cell]
-    if {$name in $seen} continue
-    lappend seen $name
-    set old [get_name [get_lib_cells -of_objects $cell]]
+    set driver_cell [get_name [get_lib_cells -of_objects $cell]]
     if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
-      puts $resize_report "skip $pin at $slew ps: driver $name $old is a flop"
+      puts $slew_report "skip $pin at $slew ps: driver [get_full_name $cell] $driver_cell is a flop"
       continue
     }
-    if {![regexp {^(.+?)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} $old -> base flavour]} {
-      puts $resize_report "skip $pin at $slew ps: driver $name $old has no drive size in its name"
-      continue
-    }
-    set old_area [get_property [get_lib_cells */$old] area]
-    set lib_cell [get_lib_cells */$old]
-    sta::make_equiv_cells [get_libs [get_property $lib_cell library]]
-    set candidates {}
-    foreach equiv [sta::find_equiv_cells $lib_cell] {
-      set size [get_name $equiv]
-      if {![regexp "^${base}x\[0-9\]+f?${flavour}\$" $size]} continue
-      set area [get_property $equiv area]
-      if {$area > $old_area} {
-        lappend candidates [list $size $area]
-      }
-    }
-    set chosen ""
-    foreach candidate [lsort -real -index 1 $candidates] {
-      set size [lindex $candidate 0]
-      replace_cell $cell $size
-      set new_slew [net_slew $net]
-      set chosen $size
-      if {$new_slew <= $resize_target} break
-    }
-    replace_cell $cell $old
-    if {$chosen eq ""} {
-      puts $resize_report "skip $pin at $slew ps: no larger equivalent of $old"
-      continue
-    }
-    lappend resizes [list $name $chosen]
-    puts $resize_report [format "resize %s %s to %s for %s at %.1f ps: net %.1f ps on these wires" \
-      $name $old $chosen $pin $slew $new_slew]
+    lappend slew_nets [[sta::sta_to_db_net $net] getName]
+    puts $slew_report "buffer net $name for $pin at $slew ps: driver [get_full_name $cell] $driver_cell"
   }
-  puts $resize_report "resized [llength $resizes] cells, limit $resize_limit ps, target $resize_target ps"
-  close $resize_report
+  puts $slew_report "nets to buffer: [llength $slew_nets], limit $slew_limit ps"
+  close $slew_report
   # Back to the library's own limit, which sign-off also uses.
   set_max_transition 320 [current_design]
-  puts "Slew resizes: [llength $resizes]"
+  puts "Slew buffers: [llength $slew_nets]"
 }
 
 # REPAIR
@@ -178,12 +137,9 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 set repair_hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
 set buffer_nets [expr {[info exists ::env(ECO_BUFFER_NETS)] ? $::env(ECO_BUFFER_NETS) : ""}]
 set repair [expr {$repair_hold || $::env(ECO_SLEW) || [llength $port_buffers] > 0 \
-  || [llength $buffer_nets] > 0 || [llength $resizes] > 0}]
+  || [llength $buffer_nets] > 0 || [llength $slew_nets] > 0}]
 if {$repair} {
   global_route -start_incremental
-}
-foreach resize $resizes {
-  replace_cell [get_cells [lindex $resize 0]] [lindex $resize 1]
 }
 if {$::env(ECO_SLEW)} {
   repair_design -slew_margin 10 -cap_margin 10
@@ -193,11 +149,18 @@ if {$repair_hold} {
 }
 
 # A buffer at the driver of each net named in ECO_BUFFER_NETS, to try the ECO route on a
-# known small change.
+# known small change, and a BUFx4 on each net that the slew check above chose.
+set buffer_size {}
 foreach name $buffer_nets {
+  dict set buffer_size $name BUFx2_ASAP7_75t_L
+}
+foreach name $slew_nets {
+  dict set buffer_size $name BUFx4_ASAP7_75t_L
+}
+dict for {name size} $buffer_size {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    error "ECO_BUFFER_NETS: no net $name"
+    error "buffer: no net $name"
   }
   set driver ""
   foreach iterm [$net getITerms] {
@@ -206,13 +169,13 @@ foreach name $buffer_nets {
     }
   }
   if {$driver eq ""} {
-    error "ECO_BUFFER_NETS: net $name has no driving cell"
+    error "buffer: net $name has no driving cell"
   }
   set box [$driver getBBox]
   set dbu [$block getDbUnitsPerMicron]
   # Without its own names the command crashes (makeNewInstName).
   set clean [string map {[ _ ] {} / _} $name]
-  insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_L \
+  insert_buffer -net $name -buffer_cell $size \
     -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
     -buffer_name eco_buffer$clean -net_name eco_net$clean
 }
@@ -410,7 +373,7 @@ puts $summary "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd 
 puts $summary "hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
 puts $summary "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $summary "eco_cells [llength $changed]"
-puts $summary "slew_resizes [llength $resizes]"
+puts $summary "slew_buffers [llength $slew_nets]"
 puts $summary "cells [llength [$block getInsts]]"
 close $summary
 report_checks -path_delay min -group_path_count 1 -fields {slew capacitance fanout} \
