@@ -4,7 +4,7 @@ Integration notes
 Libeccio-DUC is delivered as one flat ASAP7 hard macro, ``libeccio_duc``, for eight
 instances on the SoC, one per transmit antenna. These notes give what the SoC needs to
 place, clock, reset, test and power each instance. The ports and registers are specified
-in the Libeccio-DUC interface. Every figure below comes from the run r16 of release 1.2,
+in the Libeccio-DUC interface. Every figure below comes from the run r18 of release 1.2,
 a layout of the whole block from synthesis. Its outline, pins and macro places are those of
 the earlier releases.
 
@@ -41,14 +41,14 @@ was seen to fail on a copy of the SS view whose setup arc of ``band0_iq[0]`` was
 ========================== ===== ====== ==================== ===================
 arc                        edges corner worst bit            model − block
 ========================== ===== ====== ==================== ===================
-band input setup           132   SS     ``band1_iq[31]``     0.0 ps
+band input setup           132   SS     ``band1_iq[26]``     0.0 ps
 band input setup           132   FF     ``band1_iq[26]``     0.0 ps
-AXI input setup            122   SS     ``s_axi_araddr[10]`` 0.0 ps
+AXI input setup            122   SS     ``s_axi_araddr[4]``  0.0 ps
 AXI input setup            122   FF     ``s_axi_wdata[28]``  0.0 ps
 ``out_iq`` clock to output 64    SS     ``out_iq[12]``       +0.16 ps (419.9 ps)
 ``out_iq`` clock to output 64    FF     ``out_iq[12]``       +0.16 ps (249.9 ps)
 ``s_axi_aclk`` latency     2     SS     falling edge         +0.13 ps (335.0 ps)
-``s_axi_aclk`` latency     2     FF     falling edge         +0.13 ps (198.9 ps)
+``s_axi_aclk`` latency     2     FF     falling edge         +0.13 ps (199.0 ps)
 ========================== ===== ====== ==================== ===================
 
 Eight edges of AXI address bits that reach no register have neither a path nor an arc.
@@ -82,23 +82,23 @@ Clocks
   =========== ====== ========= =============== ======= ==========================
   domain      corner registers insertion delay skew    limits
   =========== ====== ========= =============== ======= ==========================
-  ``clk``     SS     7,108     344.8 ps        68.7 ps 350 and 80 ps, met
+  ``clk``     SS     7,108     345.0 ps        68.9 ps 350 and 80 ps, met
   ``clk``     FF     7,108     225.1 ps        52.3 ps met
-  ``axi_clk`` SS     130       323.5 ps        13.3 ps 420 and 80 ps, met
+  ``axi_clk`` SS     130       323.6 ps        13.3 ps 420 and 80 ps, met
   ``axi_clk`` FF     130       189.2 ps        8.0 ps  met
   =========== ====== ========= =============== ======= ==========================
 
   The insertion delay is the latest register clock pin's, and the skew the spread between
-  the latest and the earliest, on the flow's extraction of the routed database (r16).
+  the latest and the earliest, on the flow's extraction of the routed database (r18).
 - After routing, eleven clock cells were moved to SLVT to bring ``clk`` within its targets
-  (368.9 ps and 92.8 ps before). They have the footprint of their LVT twins. The rest of
+  (369.2 ps and 93.1 ps before). They have the footprint of their LVT twins. The rest of
   the block is LVT.
 
 - ``s_axi_aclk`` is ``clk``/2, forwarded from the internal AXI clock gate. The AXI bridge
   for this instance must be clocked from it. The block times every AXI input and output
   against ``s_axi_aclk`` at its port, so the 940 ps that the statement of work allows
   outside each way count from the edge that the bridge sees, 335.0 ps after ``clk`` at the
-  pin at SS and 198.9 ps at FF. In the Liberty views the AXI ports' arcs are related to
+  pin at SS and 199.0 ps at FF. In the Liberty views the AXI ports' arcs are related to
   ``clk``, through the gate, and ``s_axi_aclk`` has an arc from ``clk`` (its latency). The
   SoC defines ``s_axi_aclk`` again as a generated clock on the instance's output pin,
   divided by 2 from ``clk``, and times the bridge against it.
@@ -174,15 +174,15 @@ times it on the final database with sign-off's SS parasitics:
 ==== ===================================== ==== ===========
 port path                                  ends slack at SS
 ==== ===================================== ==== ===========
-R0   tap to lane 0 ``c_op``                24   +424.9 ps
-R1   entry to ``corr_rd_data``             40   +120.6 ps
+R0   tap to lane 0 ``c_op``                24   +424.8 ps
+R1   entry to ``corr_rd_data``             40   +120.7 ps
 R2   entry to ``save_rd_data``             40   +124.2 ps
 R3   entry to ``axi_rd_data``              40   +246.9 ps
-W0   ``u_corr`` to storage                 42   +236.8 ps
-W1   ``u_ctrl``, ``u_setstore`` to storage 70   +179.1 ps
+W0   ``u_corr`` to storage                 42   +236.7 ps
+W1   ``u_ctrl``, ``u_setstore`` to storage 70   +179.0 ps
 ==== ===================================== ==== ===========
 
-The file itself (storage, read ports and write logic) takes 564.8 µm² in 3,672 cells, 781
+The file itself (storage, read ports and write logic) takes 564.9 µm² in 3,673 cells, 781
 of them registers. Beside it the sample history takes 270.8 µm² and lane 0 1,022.0 µm².
 Global route left no overflow over the fence (9,682 gcells, mean congestion 67.5%). The
 router's earliest marker file, after its second pass, had 17.4 markers per 100 µm² over the

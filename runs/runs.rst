@@ -42,6 +42,10 @@ r16   global route (w)                 7353efd        −42.8    −714.9     (f
 r16   ECO at SS and FF (x)             7353efd        +16.1    0          +0.5   n/a        0     n/a        73,423
 r16   first sign-off (y)               561d14a        +16.1    0          +0.5   n/a        pass  8,960      70,599
 r16   release sign-off (z)             31f72bc        +16.1    0          +0.5   n/a        pass  8,960      70,599
+r17   ECO at SS and FF (aa)            fa37a25        +16.3    0          +0.5   n/a        0     n/a        73,423
+r17   sign-off, make signoff (ab)      fa37a25        +16.3    0          +0.5   n/a        pass  8,960      70,599
+r18   ECO at SS and FF (ac)            679ebdf        +16.2    0          +0.5   n/a        0     n/a        73,424
+r18   release sign-off (ad)            679ebdf        +16.1    0          +0.5   n/a        pass  8,960      70,600
 ===== ================================ ============== ======== ========== ====== ========== ===== ========== ========
 
 (a) The RTL of f3f4435, where ``LANES`` was 2, with the flow scripts of e739479.
@@ -104,6 +108,15 @@ r16   release sign-off (z)             31f72bc        +16.1    0          +0.5  
 (y) ``make signoff`` on a copy of the layout; sign-off failed electrical (10 pins over the
     slew limit at SS), and the netlist simulation's negative case did not find the flag flop.
 (z) With the slew stage; SIGNOFF OPEN, open: electrical (7 pins at 332 to 339 ps).
+
+(aa) Release 1.2 from an empty build folder (runs/r17_release_1_2_slew.rst), with the
+     inverter of the inverted ``test_mode`` resized in the ECO at SS. Every stage up to the
+     detailed route equals r16's byte for byte. Columns as in (x).
+(ab) ``make signoff``: SIGNOFF FAIL on electrical alone, 3 pins of the inverter's rerouted
+     input net at 338 to 366 ps at SS.
+(ac) r17's stages up to the detailed route, with a BUFx4 after the inverter in the ECO at
+     SS in place of the resize. Columns as in (x).
+(ad) ``make signoff`` at the release commit: SIGNOFF PASS, every project part passing.
 
 Hold is judged only after the clock tree, and DRC only after routing. Cell counts exclude
 the 2,810 tap cells, and from r07 on the five macros too.
