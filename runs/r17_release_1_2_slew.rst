@@ -17,7 +17,7 @@ net of the inverter, ``port_test_mode_buffered``, runs from the port buffer (BUF
 wire and 254 to 259 ps at its loads. With the driver moved up on the same wires, the
 inverted net read 233.4 ps (INVx2), 188.9 ps (INVx3) and 166.3 ps (INVx4). Over 300 ps at
 SS on that database the only other nets are the outputs of four flops (301.6 to 320.6 ps),
-which the slew stage's SLVT swap serves.
+which are left to the slew stage.
 
 r17: a larger driver, from an empty build folder
 ------------------------------------------------
