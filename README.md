@@ -17,15 +17,14 @@ coefficient write, a second abort or an abort at an update's last commit no long
 AXI reset reaches the slave is carried out. The AXI port budgets now count from
 `s_axi_aclk` at its port (runs/r16_release_1_2.rst).
 
-**Release 1.2 is signed off.** Its `make signoff` at 679ebdf (r18) gave `SIGNOFF PASS
-libeccio_duc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
-and every project part passed. `signoff run --release` at f332875, with the run's recorded
-figures, gave `SIGNOFF PASS libeccio_duc: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults`, with `record` passing. The slew of the inverted `test_mode`, which r16 left open,
-is repaired in the ECO stage by a buffer after its driver. That run took the stages up to
-the detailed route from the build folder of r17, which had built them from an empty folder
-at fa37a25 with the same inputs (runs/r17_release_1_2_slew.rst). Figures in this README
-come from r18 at 679ebdf unless a row names another run.
+**Release 1.2 is not signed off yet.** The statement of work signs the design off on one
+`make signoff` that rebuilds every level from a clean checkout, and no such run at the
+release's RTL, constraints and flow has passed. r18 at 679ebdf gave `SIGNOFF PASS
+libeccio_duc: 28 passed`, and `signoff run --release` at f332875 passed, but r18 took its
+stages up to the detailed route from another run's build folder (r17's, at fa37a25). r19
+runs `make signoff` from an empty build folder at 8d59594, whose RTL, constraints and flow
+scripts equal 679ebdf's. Figures in this README come from r18 at 679ebdf unless a row names
+another run.
 
 ## Releases
 
@@ -34,7 +33,7 @@ come from r18 at 679ebdf unless a row names another run.
 | 1.0 | 704c645 | r10, clean rebuild | `signoff`: SIGNOFF PASS; `make signoff` failed in the project's clock report (`clk` 357.7 ps at SS) | first release |
 | 1.0.1 | 1d96831 | r11; clean run in r15 | SIGNOFF PASS, every project part passed, also from an empty folder (r15) | clock balance stage after routing |
 | 1.1 | 9edb679 | r15, from an empty folder | `make signoff`: SIGNOFF OPEN, open: rtl ('tool:'); `--release`: SIGNOFF FAIL on rtl; not signed off | clip flag (r13 RTL), patched into 1.0.1's layout |
-| 1.2 | 679ebdf | r18 | `make signoff`: SIGNOFF PASS, 28 passed, every project part passed; `--release` (f332875): SIGNOFF PASS, 29 passed | abort and AXI reset mends, AXI budgets against `s_axi_aclk`, laid out again from synthesis, a slew buffer in the ECO stage |
+| 1.2 | 679ebdf | r18, stages to the detailed route from r17's folder | `make signoff`: SIGNOFF PASS, 28 passed, every project part passed; `--release` (f332875): SIGNOFF PASS, 29 passed; not signed off until a run from an empty folder passes | abort and AXI reset mends, AXI budgets against `s_axi_aclk`, laid out again from synthesis, a slew buffer in the ECO stage |
 
 Release 1.1's 'tool:' reading of its rtl failures was wrong for the placed databases, whose
 nets named after ports the check rightly refused (r16). Its failure on the patched final
@@ -105,9 +104,8 @@ Closed:
 
 Open:
 
-- `make signoff` was not run as one command from an empty build folder at the release
-  commit 679ebdf. r17 ran it so at fa37a25 (2 h 44 min in all) and failed on the slew of
-  three pins, and the stages that r18 took from it have the same inputs at both commits.
+- Release 1.2 is not signed off: no `make signoff` from an empty build folder at its RTL,
+  constraints and flow has passed yet (r19 at 8d59594 is that run).
 - The worst slew at SS is 316.0 ps against 320 ps, on the QN of
   `u_eq.u_rf.coef[408]_reg`. The slew stage moves a driver to SLVT only over the limit, and
   the ECO stage buffers only logic drivers.
