@@ -4,7 +4,7 @@ Integration notes
 Libeccio-DUC is delivered as one flat ASAP7 hard macro, ``libeccio_duc``, for eight
 instances on the SoC, one per transmit antenna. These notes give what the SoC needs to
 place, clock, reset, test and power each instance. The ports and registers are specified
-in the Libeccio-DUC interface. Every figure below comes from the run r18 of release 1.2,
+in the Libeccio-DUC interface. Every figure below comes from the run r19 of release 1.2,
 a layout of the whole block from synthesis. Its outline, pins and macro places are those of
 the earlier releases.
 
@@ -89,7 +89,7 @@ Clocks
   =========== ====== ========= =============== ======= ==========================
 
   The insertion delay is the latest register clock pin's, and the skew the spread between
-  the latest and the earliest, on the flow's extraction of the routed database (r18).
+  the latest and the earliest, on the flow's extraction of the routed database (r19).
 - After routing, eleven clock cells were moved to SLVT to bring ``clk`` within its targets
   (369.2 ps and 93.1 ps before). They have the footprint of their LVT twins. The rest of
   the block is LVT.

@@ -46,6 +46,8 @@ r17   ECO at SS and FF (aa)            fa37a25        +16.3    0          +0.5  
 r17   sign-off, make signoff (ab)      fa37a25        +16.3    0          +0.5   n/a        pass  8,960      70,599
 r18   ECO at SS and FF (ac)            679ebdf        +16.2    0          +0.5   n/a        0     n/a        73,424
 r18   release sign-off (ad)            679ebdf        +16.1    0          +0.5   n/a        pass  8,960      70,600
+r19   ECO at SS and FF (ae)            8d59594        +16.2    0          +0.5   n/a        0     n/a        73,424
+r19   release sign-off (af)            8d59594        +16.1    0          +0.5   n/a        pass  8,960      70,600
 ===== ================================ ============== ======== ========== ====== ========== ===== ========== ========
 
 (a) The RTL of f3f4435, where ``LANES`` was 2, with the flow scripts of e739479.
@@ -117,6 +119,11 @@ r18   release sign-off (ad)            679ebdf        +16.1    0          +0.5  
 (ac) r17's stages up to the detailed route, with a BUFx4 after the inverter in the ECO at
      SS in place of the resize. Columns as in (x).
 (ad) ``make signoff`` at the release commit: SIGNOFF PASS, every project part passing.
+(ae) Release 1.2 from an empty build folder at 8d59594, whose RTL, constraints and flow
+     scripts equal 679ebdf's (runs/r19_release_1_2_clean.rst). The databases from the global
+     route to the final one, and the GDS, equal r18's byte for byte. Columns as in (x).
+(af) ``make signoff`` of that run: SIGNOFF PASS, every project part passing; ``--release`` at
+     691af52: SIGNOFF PASS, 29 passed. Release 1.2 is signed off on this run.
 
 Hold is judged only after the clock tree, and DRC only after routing. Cell counts exclude
 the 2,810 tap cells, and from r07 on the five macros too.
