@@ -97,8 +97,8 @@ Closed:
 - Timing, routing, DRC, LVS, power grid, IR drop, equivalence, gate-level simulation, scan
   shift with its negative cases, hand-off views with the Liberty arc check, the register file
   report with its area, and the clock targets: see the targets above.
-- CI: `.ci/run` runs `make ci`. A clean clone of cd61160 with an empty HOME passed in 484 s
-  (8 minutes) on this machine. The commit after it changes only this line.
+- CI: `.ci/run` runs `make ci`. A clean clone of 69fd8bf with an empty HOME passed in 553 s
+  (9 minutes) on this machine. The commit after it changes only this line.
 
 Open:
 
